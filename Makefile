@@ -36,7 +36,7 @@ export PLACE_DENSITY SYNC_FIRST_STAGE
 export FF_CELL_LIBS FF_MACRO_LIBS CLOCK_WIRE_LAYER CORE_CLOCK_MUX APB_CLOCK_MUX REF_BUFFER
 export TRUNK_STAGES TRUNK_FIRST_CELL OUT_INVERTER SETUP_REPAIR HOLD_REPAIR TRUNK_CELL CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN_PS SETUP_REPAIR_TNS SCAN_HOLD_CELLS MEMORY_CLOCK_CELL CLOCK_GATE_CELL
 export GRT_ITERATIONS GRT_HOLD_REPAIR GRT_ADJUSTMENT DRT_END_ITERATION FINAL_SOURCE FILL_CELLS CELL_GDS
-export BUMP_PITCH BUMP_PAD SOURCES_FILE
+export BUMP_PITCH BUMP_PAD SOURCES_FILE TEST_CLOCK_DELAY
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -182,19 +182,30 @@ $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/7_grt.sum
 $(BUILD_DIR)/8_route.sum: $(BUILD_DIR)/7_grt.odb $(FLOW_DIR)/route.tcl FORCE
 	$(call stamp,$(BUILD_DIR)/7_grt.odb $(FLOW_DIR)/route.tcl $(FLOW_COMMON),$(ROUTE_VARS))
 
+# Detailed routing of the flat block holds a batch of up to 1,024 router
+# workers at once, each with its own routing grid: about 50 GB on this
+# design. A machine without that much memory and swap stops here at once
+# rather than in the kernel's out-of-memory killer an hour later.
+define memory_guard
+	@awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {if (kb < $(ROUTE_MEMORY_GB) * 1048576) {printf "route: this stage needs $(ROUTE_MEMORY_GB) GB of memory and swap, the machine has %.0f GB\n", kb / 1048576; exit 1}}' /proc/meminfo
+endef
+
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_route.sum
+	$(memory_guard)
 	$(call run_stage,8_route,$(OPENROAD_RUN) $(FLOW_DIR)/route.tcl)
 
 # ------------------------------------------------------------------
 # ECO on the routed database
 # ------------------------------------------------------------------
 ECO_SCRIPTS = $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_cells.tcl $(FLOW_DIR)/scan_hold.tcl \
+              $(FLOW_DIR)/test_clock_balance.tcl \
               $(FLOW_DIR)/stage_report.tcl
 
 $(BUILD_DIR)/8_eco.sum: $(BUILD_DIR)/8_route.odb $(ECO_SCRIPTS) FORCE
-	$(call stamp,$(BUILD_DIR)/8_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS) $(FLOW_COMMON),$(ROUTE_VARS) SCAN_HOLD_CELLS)
+	$(call stamp,$(BUILD_DIR)/8_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS) $(FLOW_COMMON),$(ROUTE_VARS) SCAN_HOLD_CELLS TEST_CLOCK_DELAY)
 
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.sum
+	$(memory_guard)
 	$(call run_stage,8_eco_shift,$(OPENROAD_RUN) $(FLOW_DIR)/eco_shift.tcl)
 	$(call run_stage,8_eco,$(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl)
 	@cat $(REPORT_DIR)/8_eco_start.txt

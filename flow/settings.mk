@@ -138,6 +138,10 @@ GRT_ADJUSTMENT     = 0.15
 GRT_ITERATIONS     = 10
 GRT_HOLD_REPAIR    = 0
 DRT_END_ITERATION  = 64
+# Delay cell and most cells on the APB multiplexer's test input (ECO)
+TEST_CLOCK_DELAY   = HB4xp67_ASAP7_75t_R 12
+# Memory and swap that detailed routing and the ECO need (Makefile guard)
+ROUTE_MEMORY_GB    = 64
 
 # ------------------------------------------------------------------
 # Final
