@@ -416,4 +416,62 @@ if {$over_pll > 0} {
   pass $text
 }
 
+# ------------------------------------------------------------------
+# Clock trunk width (design review DR-11)
+# ------------------------------------------------------------------
+# The trunk's wires on M6 take the non-default width of the clock stage
+# (TRUNK_M6_WIDTH). Shapes longer than twice their width are wire
+# segments; shorter ones are via landings, which keep the via's size.
+set trunk_width [expr {round($::env(TRUNK_M6_WIDTH) * $dbu)}]
+set trunk_nets 0
+set wide 0
+set narrow 0
+set narrow_first ""
+set trunk_length [dict create]
+foreach net [$block getNets] {
+  if {![string match "core_clk_trunk_*" [$net getName]]} {
+    continue
+  }
+  incr trunk_nets
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    continue
+  }
+  foreach box [wire_boxes $wire] {
+    lassign $box layer x0 y0 x1 y1
+    if {[$layer getType] != "ROUTING"} {
+      continue
+    }
+    set width  [expr {min($x1 - $x0, $y1 - $y0)}]
+    set length [expr {max($x1 - $x0, $y1 - $y0)}]
+    if {$length < 2 * $width} {
+      continue
+    }
+    dict incr trunk_length [$layer getName] $length
+    if {[$layer getName] == "M6"} {
+      if {$width >= $trunk_width} {
+        incr wide
+      } else {
+        incr narrow
+        if {$narrow_first == ""} {
+          set narrow_first [format "%s, %.3f um wide" [$net getName] [expr {double($width) / $dbu}]]
+        }
+      }
+    }
+  }
+}
+set lengths {}
+dict for {name length} $trunk_length {
+  lappend lengths [format "%s %.1f um" $name [expr {double($length) / $dbu}]]
+}
+set text [format "clock trunk: %d nets, %d M6 segments at %.3f um or wider, %d narrower; wire by layer: %s" \
+  $trunk_nets $wide $::env(TRUNK_M6_WIDTH) $narrow [join $lengths {, }]]
+if {$trunk_nets == 0 || [dict size $trunk_length] == 0} {
+  fail "$text; no routed trunk"
+} elseif {$narrow > 0} {
+  fail "$text, first $narrow_first"
+} else {
+  pass $text
+}
+
 verdict

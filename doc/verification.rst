@@ -175,8 +175,10 @@ check-clocks    insertion (350 ps) and skew (80 ps) from the     a leaf buffer m
                 reference route's transition at the PLL (25 ps)
 check-layout    SLVT share (32%), utilization, the reference     a wire on a reserved track,
                 route's cells, the reserved M7 tracks and the    a cell in the keep-out, SLVT
-                PLL keep-out on the routed wires                 swaps, an inverter in the
-                                                                 reference route
+                PLL keep-out on the routed wires; the clock      swaps, an inverter in the
+                trunk's M6 wires at the rule's 0.160 um width    reference route, a trunk wire
+                (review finding DR-11)                           at M6's default width; a
+                                                                 database with no routed trunk
 check-floorplan utilization, keep-out, pin sides, macro          (previous runs)
                 orientation, chains and layers of the placed
                 database (CI)

@@ -120,6 +120,9 @@ REF_BUFFER         = BUFx6f_ASAP7_75t_L
 TRUNK_STAGES       = 6
 TRUNK_FIRST_CELL   = INVx4_ASAP7_75t_SL
 TRUNK_CELL         = INVx13_ASAP7_75t_SL
+# Width of the trunk's M6 wires, as the clock stage's rule gives it (flow/cts.tcl);
+# checked on the routed wires by checks/check_layout.tcl
+TRUNK_M6_WIDTH     = 0.16
 OUT_INVERTER       = INVx4_ASAP7_75t_SL
 CTS_ROOT_BUFFER    = BUFx16f_ASAP7_75t_SL
 CTS_BUFFERS        = BUFx12f_ASAP7_75t_SL

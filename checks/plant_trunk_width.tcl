@@ -1,0 +1,36 @@
+# ==================================================================
+# plant_trunk_width.tcl
+# A trunk wire on M6 at the layer's default width
+# ==================================================================
+
+read_db $::env(BASE_DB)
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$tech getDbUnitsPerMicron]
+
+# The last trunk net's wires are replaced by one M6 segment at the
+# default width, between its driver and a point 10 um east
+set net [$block findNet core_clk_trunk_4]
+if {$net == "NULL"} {
+  error "plant: no net core_clk_trunk_4"
+}
+if {[$net getWire] != "NULL"} {
+  odb::dbWire_destroy [$net getWire]
+}
+set driver ""
+foreach iterm [$net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set driver $iterm
+  }
+}
+lassign [$driver getAvgXY] found x y
+set wire    [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [$tech findLayer M6] ROUTED
+$encoder addPoint $x $y
+$encoder addPoint [expr {$x + 10 * $dbu}] $y
+$encoder end
+
+puts "plant: core_clk_trunk_4 drawn on M6 at [expr {double([[$tech findLayer M6] getWidth]) / $dbu}] um"
+write_db $::env(PLANT_DB)
