@@ -92,7 +92,13 @@ foreach inst [$block getInsts] {
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -split_cuts $split
+# Each rail meets each M9 strap in a stack of vias from M2 to M9. Across
+# the whole strap the stack drew a 1.57 um bar on M3 (44 cuts) and 1.55 to
+# 1.60 um on M4 and M5 at every rail, so no vertical wire could run in the
+# 21% of the core under the straps; run r06's detailed routing stalled on
+# 26,000 M3 shorts there. STACK_COLUMNS cuts a layer still carry a rail's
+# share of current with a drop far below the rail's own.
+add_pdn_connect -grid core -layers {M2 M9} -split_cuts $split -max_columns $::env(STACK_COLUMNS)
 
 # ------------------------------------------------------------------
 # Memories

@@ -102,6 +102,8 @@ RESERVED_EVERY     = 3
 # ------------------------------------------------------------------
 STRAP_PITCH        = 15.0
 STRAP_WIDTH        = 1.6
+# Cuts across each M2-to-M9 via stack under a strap (flow/pdn.tcl)
+STACK_COLUMNS      = 4
 PLL_STRAP_WIDTH    = 2.0
 
 # ------------------------------------------------------------------
