@@ -55,8 +55,8 @@ DR-11 medium   Double-width trunk on M6 or M7       M6 at 0.160 um with extra sp
                breaks width rules and takes         M5 or M7 at minimum width              M7 reservation check
                reserved M7 tracks
 DR-12 med-high RVT trunk and mux cost 136 ps        LVT or SLVT trunk; 135 ps trunk and    insertion and skew script at   fails:
-               against 100; total insertion 341     215 ps tree; slow corner binds         every corner                   614 ps,
-               of 350 ps                                                                                                  127 ps
+               against 100; total insertion 341     215 ps tree; slow corner binds         every corner                   562 ps,
+               of 350 ps                                                                                                  93 ps 
 DR-13 medium   No straps on M3 to M7: rail drop     M9 pitch 15 um per net, multi-cut      signoff ir on the first full   not run
                about 18 mV at a 50 um pitch         vias, set by the first IR result       run, with bump feed points
 RC-1  high     core_clk exists only inside the      Core clock output port                 integration notes; SDC; bench  port built
@@ -91,6 +91,12 @@ DR-12 fails in every attempt so far: ``checks/check_clocks.sh`` reads 614 ps of
 insertion and 127 ps of skew at SS (424 ps and 94 ps at FF) after the tree of
 run r05, 537 ps and 103 ps after the second tree of the trial run r04, and
 562 ps and 93 ps (398 ps and 78 ps at FF) with the upsized clock gates of
-commit 9300a37, measured at the tree stage; the cause is recorded in run r05. DR-11 and DR-13 need a routed database and the IR
-analysis, which run r05 did not reach: its detailed routing ran out of the
-machine's memory.
+commit 9300a37, which run r06 used (the same figures after its repair); the
+cause is recorded in run r05. DR-11 and DR-13 need a routed database and the IR
+analysis, which neither run r05 (out of memory in detailed routing) nor run r06
+reached: r06's detailed routing stalled on M3 shorts at the grid's rail-to-M9
+via stacks, which bore on DR-13's choice of no straps on M3 to M7 (commit
+9b8fb37 narrows the stacks to four cuts; ``runs/r06_routed_pass.rst``,
+section 4). The DR-11 check of the trunk's M6 width is now part of
+``check-layout``; it has run only on an unrouted database, where it fails
+for want of a routed trunk, as it should.

@@ -22,21 +22,24 @@ straps in olive.
 
 The design is **not signed off**, and no GDS of a routed design exists yet.
 The RTL is frozen at commit c68834b and the die outline is fixed at
-367.200 x 263.520 um. Run r05 took the frozen RTL through synthesis,
-placement with timing repair, the clock trunk and tree with repair at both
-corners, and global routing with no overflow. Detailed routing was then killed
-by the kernel when it reached the machine's 47 GB, 60% into its first pass, so
-the ECO, fill, GDS and the whole `signoff run` have not run on this design.
-Every open sign-off check stands in `signoff/pending` with its reason. The
-other open items are the clock tree's insertion and skew (614 ps and 127 ps
-in r05 against 350 ps and 80 ps; 562 ps and 93 ps with the tree of commit
-9300a37, measured at the tree stage only), and the cell count, 2.9 times the
-plan.
+367.200 x 263.520 um. Run r06 (flow of commit 4248588 on the placement of run
+r05) took the frozen RTL through the upsized clock gates' tree, repair at both
+corners and global routing with no overflow, and detailed routing then fitted
+in memory with swap (the route stage needs 64 GB of memory and swap). Its
+markers fell from 118,097 to 37,786 in three passes, but 26,321 M3 shorts
+stayed: the rail-to-M9 via stacks of the power grid barred every vertical wire
+under the straps. Commit 9b8fb37 narrows those stacks, and run r07 starts
+again from the grid. So the ECO, fill, GDS and the whole `signoff run` have
+not run on this design, and every open sign-off check stands in
+`signoff/pending` with its reason. The other open items are the clock tree's
+insertion and skew (562 ps and 93 ps at SS against 350 ps and 80 ps) and the
+cell count, 2.9 times the plan.
 
 ## Targets and results
 
-Figures come from run r05 (flow of commit 027f0ac, RTL of c68834b) unless a row
-says otherwise. Setup is at SS (0.63 V, 100 C), hold at FF, with the SDC's
+Figures come from run r05 (flow of commit 027f0ac, RTL of c68834b) up to
+placement and from run r06 (flow of commit 4248588) after it, unless a row says
+otherwise. Setup is at SS (0.63 V, 100 C), hold at FF, with the SDC's
 5% derates and 40 ps setup and 10 ps hold uncertainty.
 
 | Target | Limit | Measured | State |
@@ -51,17 +54,17 @@ says otherwise. Setup is at SS (0.63 V, 100 C), hold at FF, with the SDC's
 | Cell count | about 50,000 planned (limit 150,000) | 146,382 synthesized, 28,948 flops | open: 2.9 times the plan |
 | Setup WNS, func, 1.25 ns, at placement | -62 ps for the trial netlist | -11.1 ps, TNS -0.023 ns, hold +33.8 ps (SS, ideal clocks) | closed |
 | Setup WNS, shift, 10 ns, at placement | 0 | +5,191.9 ps, hold +14.6 ps | closed at placement |
-| Setup and hold after the tree | 0 | setup +0.1 ps (SS), hold -1.3 ps (FF) | open until routing |
-| Setup and hold at global routing | 0 | setup 0.0 ps (SS), hold -19.9 ps (FF), TNS -1.78 ns | open: hold left to the ECO |
+| Setup and hold after the tree | 0 | setup -10.6 ps (SS), hold +9.0 ps (FF) | open until routing |
+| Setup and hold at global routing | 0 | setup +0.3 ps (SS), hold -24.2 ps (FF), TNS -0.49 ns | open: hold left to the ECO |
 | Uncertainty 40 ps setup, 10 ps hold; port budgets 0.50, 0.65, 4.5, 4.0 ns | as specified | in the SDC; `signoff --early` sdc, constrained and exceptions pass on the r05 placement | closed |
-| Utilization at RTL freeze | 52% at global placement, aspect 1.4 | 51.8%, core 362.880 x 259.200 um, die 367.200 x 263.520 um; 53.8% placed, 57.6% after the tree and repair | closed |
-| SLVT share | at most 32% | 0.3% placed, 3.7% at global routing | closed |
-| Insertion from the PLL pin | 350 ps at every corner | 614 ps SS, 424 ps FF (func); 562 ps SS, 398 ps FF with the tree of 9300a37 | open: four trees missed |
-| Skew at the flops | 80 ps at every corner | 127 ps SS, 94 ps FF (func); 425 ps in shift; 92.8 ps SS, 78.2 ps FF with the tree of 9300a37 | open |
+| Utilization at RTL freeze | 52% at global placement, aspect 1.4 | 51.8%, core 362.880 x 259.200 um, die 367.200 x 263.520 um; 53.8% placed, 57.3% at global routing (r06) | closed |
+| SLVT share | at most 32% | 0.3% placed, 4.0% at global routing (r06) | closed |
+| Insertion from the PLL pin | 350 ps at every corner | 562 ps SS, 398 ps FF (func, r06; 614 ps and 424 ps in r05) | open: four trees missed |
+| Skew at the flops | 80 ps at every corner | 92.8 ps SS, 78.2 ps FF (func, r06); 399 ps in shift before the ECO's test-mode delay | open |
 | Reference route transition | under 25 ps, buffers only | 11.2 ps SS, 6.1 ps FF, two BUFx6f | closed |
 | PLL keep-out and reserved M7 tracks | empty | empty on the globally routed database | open until detailed routing |
-| Global routing overflow | none | none, 1.70 m of wire | closed |
-| Detailed routing, DRC, LVS, antennas | clean | detailed routing killed at 47 GB | open |
+| Global routing overflow | none | none (r06; 19.9% of resources) | closed |
+| Detailed routing, DRC, LVS, antennas | clean | r06 stopped at 37,786 markers after three passes (M3 shorts at the grid's via stacks) | open |
 | Static IR drop per net | 2% | not run | open |
 | Hand-off views (GDS, LEF, Liberty) | built | PLL views only | open |
 
@@ -79,16 +82,18 @@ the gated branches, so the insertion is the trunk (130 ps) plus a tree to the
 gates, the gate and a tree below it. The RTL's gates were the smallest RVT
 cells (90 ps, 139 ps slew); the clock stage of commit 9300a37 swaps them for
 ICGx3 SLVT, which took 60 ps of insertion and 39 ps of skew off at SS. That
-stage has not run through routing yet. In shift mode the APB and
-core trees, built apart, differ by about 400 ps; the ECO stage repairs the
-scan inputs that this skew leaves short of hold, but the functional paths
-between the two domains would need the trees balanced in test mode.
+stage ran through global routing in run r06.
 
-Detailed routing is the blocking item. Its memory grew with the share of the
-die routed (25 GB at 10%, 42 GB at 60%, then killed at 49 GB resident), both in
-run r05 on eight threads and in the trial run r04 on ten. A sixth of the cells
-are hold cells and buffers, most of them due to the tree's skew, so the next
-attempt starts with the tree.
+Detailed routing is the blocking item. The router holds a batch of up to
+1,024 workers, each with its own routing grid, which on this die reached
+47.8 GB whatever the thread count; run r05 was killed by the kernel at 49 GB.
+Run r06 ran with 40 GB of swap, which cost little time, and the Makefile now
+stops the route and ECO stages on a machine with less than 64 GB of memory and
+swap. Its first three passes took 2 h 28 min on twelve threads and left the
+M3 shorts of the grid's via stacks (`runs/r06_routed_pass.rst`, section 4).
+In shift mode the APB tree arrives about 330 ps before the core tree; the ECO
+stage now delays test_clk into the APB multiplexer to the core tree's mean
+arrival (three HB4xp67 on the tree database) before it mends the scan inputs.
 
 Known weaknesses:
 - Mutant survivors: the fresh-status flag in `csi_cfg_sync` stuck at 1 (the
@@ -96,8 +101,10 @@ Known weaknesses:
   in it); the CORDIC normalization length in `csi_trs_cordic` (the bench
   accepts phases within 4 units).
 - The ECO stage (`flow/eco_shift.tcl`, `flow/eco.tcl`) is written but has not
-  run, because no routed database exists. The final and GDS scripts ran once,
-  on the clock-tree database of r05, to check them.
+  run on a routed database, because none exists; its shift-mode step ran once
+  on r05's globally routed database (two delay cells on the APB test clock,
+  75 scan hold cells). The final and GDS scripts ran once, on the clock-tree
+  database of r05, to check them.
 - The clock stage left the multiplexer's net with the port name
   `core_clk_out`, so a netlist written from r05's databases assigns the port to
   itself; the scan check found it and `flow/cts.tcl` now renames the net. The
@@ -116,7 +123,9 @@ The tools the project needs are the machine's `signoff` command, Yosys,
 OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with NumPy, GNU make
 and, for the pictures only, ImageMagick; the ASAP7 kit is read from
 `$FLOW_HOME/platforms/asap7`, and the GDS stream uses the flow's
-`util/def2stream.py` there.
+`util/def2stream.py` there. Detailed routing and the ECO need 64 GB of memory
+and swap together (the Makefile checks before it starts them); on a 47 GB
+machine, give it a swap file.
 
 The test command, which CI runs, is:
 
