@@ -136,4 +136,6 @@ middle of a strap. At the specification's first power estimate (at most
 via layers in place of 27 to 44; whether the drop stays within 2% is for the
 sign-off's IR analysis to show (review finding DR-13). The run was stopped
 in its fourth pass, 2 h 40 min in, since at its rate it could not end within
-the session, and the next run starts again from the power grid.
+the session, and the next run starts again from the power grid. Run r07
+did so, and its M3 shorts after the first pass fell from 31,669 to 2,743
+(its record).

@@ -28,8 +28,9 @@ corners and global routing with no overflow, and detailed routing then fitted
 in memory with swap (the route stage needs 64 GB of memory and swap). Its
 markers fell from 118,097 to 37,786 in three passes, but 26,321 M3 shorts
 stayed: the rail-to-M9 via stacks of the power grid barred every vertical wire
-under the straps. Commit 9b8fb37 narrows those stacks, and run r07 starts
-again from the grid. So the ECO, fill, GDS and the whole `signoff run` have
+under the straps. Commit 9b8fb37 narrows those stacks; run r07 with that grid
+had 57,913 and then 7,538 markers after its first two passes (r06: 118,097 and
+40,003, `runs/r07_narrow_stacks.rst`) and was still routing at this commit. So the ECO, fill, GDS and the whole `signoff run` have
 not run on this design, and every open sign-off check stands in
 `signoff/pending` with its reason. The other open items are the clock tree's
 insertion and skew (562 ps and 93 ps at SS against 350 ps and 80 ps) and the
@@ -64,7 +65,7 @@ otherwise. Setup is at SS (0.63 V, 100 C), hold at FF, with the SDC's
 | Reference route transition | under 25 ps, buffers only | 11.2 ps SS, 6.1 ps FF, two BUFx6f | closed |
 | PLL keep-out and reserved M7 tracks | empty | empty on the globally routed database | open until detailed routing |
 | Global routing overflow | none | none (r06; 19.9% of resources) | closed |
-| Detailed routing, DRC, LVS, antennas | clean | r06 stopped at 37,786 markers after three passes (M3 shorts at the grid's via stacks) | open |
+| Detailed routing, DRC, LVS, antennas | clean | r06 stopped at 37,786 markers after three passes (M3 shorts at the grid's via stacks); r07 7,538 after two passes, still routing | open |
 | Static IR drop per net | 2% | not run | open |
 | Hand-off views (GDS, LEF, Liberty) | built | PLL views only | open |
 
