@@ -36,3 +36,24 @@ module DFFASRHQNx1_ASAP7_75t_R (
       QN <= ~D;
 
 endmodule
+
+// The clock stage swaps the RTL's ICGx1 for the stronger ICGx3, which
+// has the same function: the enable latched while CLK is low.
+module ICGx3_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  /* verilator lint_off LATCH */
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+  /* verilator lint_on LATCH */
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

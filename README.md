@@ -20,21 +20,21 @@ straps in olive.
 
 ## Status
 
-The design is **not signed off**, and no GDS of a routed design exists yet.
-The RTL is frozen at commit c68834b and the die outline is fixed at
-367.200 x 263.520 um. Run r06 (flow of commit 4248588 on the placement of run
-r05) took the frozen RTL through the upsized clock gates' tree, repair at both
-corners and global routing with no overflow, and detailed routing then fitted
-in memory with swap (the route stage needs 64 GB of memory and swap). Its
-markers fell from 118,097 to 37,786 in three passes, but 26,321 M3 shorts
-stayed: the rail-to-M9 via stacks of the power grid barred every vertical wire
-under the straps. Commit 9b8fb37 narrows those stacks; run r07 with that grid
-had 57,913 and then 7,538 markers after its first two passes (r06: 118,097 and
-40,003, `runs/r07_narrow_stacks.rst`) and was still routing at this commit. So the ECO, fill, GDS and the whole `signoff run` have
-not run on this design, and every open sign-off check stands in
-`signoff/pending` with its reason. The other open items are the clock tree's
-insertion and skew (562 ps and 93 ps at SS against 350 ps and 80 ps) and the
-cell count, 2.9 times the plan.
+The design is **not signed off**. The RTL is frozen at commit c68834b and the
+die outline is fixed at 367.200 x 263.520 um. Run r07 (flow of commit 9b8fb37,
+`runs/r07_narrow_stacks.rst`) is the first routed run: detailed routing
+ended with 0 markers after narrowing the power grid's rail-to-M9 via stacks,
+which had stalled run r06 on M3 shorts. The final stage and GDS were made from
+the routed database without the ECO, and a whole `signoff run` on them had
+judged 23 checks when this commit was made: lock, size, bench, design,
+coverage, mutants, structure, antenna, placement, equiv, gatesim, LVS,
+crossings, grid, parasitics, corners and power pass (their pending rows are
+removed); DRC fails on three rules at the narrowed via stacks, and slack,
+electrical and rtl fail (`signoff/pending` gives each figure). The ECO, which
+mended hold on the extracted wires (-79.5 ps to +10.0 ps), failed in its
+re-routing. Insertion and skew from the PLL read 383.8 ps and 117.1 ps at SS
+on the extracted layout (246.0 ps and 78.2 ps at FF) against 350 ps and 80 ps,
+and the cell count is 2.9 times the plan.
 
 ## Targets and results
 
@@ -57,17 +57,18 @@ otherwise. Setup is at SS (0.63 V, 100 C), hold at FF, with the SDC's
 | Setup WNS, shift, 10 ns, at placement | 0 | +5,191.9 ps, hold +14.6 ps | closed at placement |
 | Setup and hold after the tree | 0 | setup -10.6 ps (SS), hold +9.0 ps (FF) | open until routing |
 | Setup and hold at global routing | 0 | setup +0.3 ps (SS), hold -24.2 ps (FF), TNS -0.49 ns | open: hold left to the ECO |
+| Setup and hold, `signoff` slack, routed (r07, no ECO) | 0 | func setup -44.5 ps SS, hold -24.7 ps FF; shift hold -302 ps SS (394 endpoints) | open |
 | Uncertainty 40 ps setup, 10 ps hold; port budgets 0.50, 0.65, 4.5, 4.0 ns | as specified | in the SDC; `signoff --early` sdc, constrained and exceptions pass on the r05 placement | closed |
 | Utilization at RTL freeze | 52% at global placement, aspect 1.4 | 51.8%, core 362.880 x 259.200 um, die 367.200 x 263.520 um; 53.8% placed, 57.3% at global routing (r06) | closed |
 | SLVT share | at most 32% | 0.3% placed, 4.0% at global routing (r06) | closed |
-| Insertion from the PLL pin | 350 ps at every corner | 562 ps SS, 398 ps FF (func, r06; 614 ps and 424 ps in r05) | open: four trees missed |
-| Skew at the flops | 80 ps at every corner | 92.8 ps SS, 78.2 ps FF (func, r06); 399 ps in shift before the ECO's test-mode delay | open |
+| Insertion from the PLL pin | 350 ps at every corner | 383.8 ps SS, 246.0 ps FF on r07's extracted layout (562 ps and 398 ps estimated at the tree stage) | open at SS |
+| Skew at the flops | 80 ps at every corner | 117.1 ps SS, 78.2 ps FF (func, r07 extracted); 249.4 ps in shift at SS before the ECO's test-mode delay | open at SS |
 | Reference route transition | under 25 ps, buffers only | 11.2 ps SS, 6.1 ps FF, two BUFx6f | closed |
-| PLL keep-out and reserved M7 tracks | empty | empty on the globally routed database | open until detailed routing |
+| PLL keep-out and reserved M7 tracks | empty | empty on r07's routed database; trunk routed on M4 and M5 | closed |
 | Global routing overflow | none | none (r06; 19.9% of resources) | closed |
-| Detailed routing, DRC, LVS, antennas | clean | r06 stopped at 37,786 markers after three passes (M3 shorts at the grid's via stacks); r07 7,538 after two passes, still routing | open |
-| Static IR drop per net | 2% | not run | open |
-| Hand-off views (GDS, LEF, Liberty) | built | PLL views only | open |
+| Detailed routing, DRC, LVS, antennas | clean | r07: 0 router markers, LVS and antenna pass; DRC fails M6.AUX.3, M8.L.1, M8.W.1 at the via stacks | open: DRC |
+| Static IR drop per net | 2% | not judged yet by the running sign-off at this commit | open |
+| Hand-off views (GDS, LEF, Liberty) | built | GDS of r07 (routed, before the ECO), DEF, netlist, SPEF; no block LEF or Liberty | open |
 
 The size miss has a cause that the area work did not remove: the detector holds
 coherent sums of eight candidates times four antennas with a snapshot of each
@@ -85,7 +86,7 @@ cells (90 ps, 139 ps slew); the clock stage of commit 9300a37 swaps them for
 ICGx3 SLVT, which took 60 ps of insertion and 39 ps of skew off at SS. That
 stage ran through global routing in run r06.
 
-Detailed routing is the blocking item. The router holds a batch of up to
+Detailed routing now ends clean (run r07, 2 h 11 min on fourteen threads). The router holds a batch of up to
 1,024 workers, each with its own routing grid, which on this die reached
 47.8 GB whatever the thread count; run r05 was killed by the kernel at 49 GB.
 Run r06 ran with 40 GB of swap, which cost little time, and the Makefile now
@@ -101,11 +102,14 @@ Known weaknesses:
   stale-counter window it opens is about one APB cycle wide and no read lands
   in it); the CORDIC normalization length in `csi_trs_cordic` (the bench
   accepts phases within 4 units).
-- The ECO stage (`flow/eco_shift.tcl`, `flow/eco.tcl`) is written but has not
-  run on a routed database, because none exists; its shift-mode step ran once
-  on r05's globally routed database (two delay cells on the APB test clock,
-  75 scan hold cells). The final and GDS scripts ran once, on the clock-tree
-  database of r05, to check them.
+- The ECO stage (`flow/eco_shift.tcl`, `flow/eco.tcl`) ran on r07's routed
+  database: its repair mended hold (-79.5 ps to +10.0 ps, 8,105 buffers), but
+  its re-routing of 12,769 nets opened 1.6 million markers and was killed for
+  memory, so the sign-off ran on the routed database without it.
+- The grid's narrowed via stacks break three DRC rules on M6 and M8
+  (`runs/r07_narrow_stacks.rst`, section 7).
+- `rtl` finds 10,585 registers whose next state was not shown equal to the
+  RTL; not yet analysed.
 - The clock stage left the multiplexer's net with the port name
   `core_clk_out`, so a netlist written from r05's databases assigns the port to
   itself; the scan check found it and `flow/cts.tcl` now renames the net. The
