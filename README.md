@@ -11,6 +11,12 @@ Results leave as records on a 64-bit AXI4-Stream; software configures the block
 over APB. The block is one flat level, `pinedale_csi`, in ASAP7 at 800 MHz, with
 its own PLL.
 
+![Routed layout](runs/layout.png)
+
+The picture above is the routed and filled design of run r07 (flow of commit
+9b8fb37), before the ECO: M9 straps in olive, routing in blue, green and
+purple, the PLL in the southwest corner.
+
 ![Placed layout](runs/placement.png)
 
 The picture is the placed design of run r05 (flow of commit 027f0ac, frozen
