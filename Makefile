@@ -36,7 +36,7 @@ export PLACE_DENSITY SYNC_FIRST_STAGE
 export FF_CELL_LIBS FF_MACRO_LIBS CLOCK_WIRE_LAYER CORE_CLOCK_MUX APB_CLOCK_MUX REF_BUFFER
 export TRUNK_STAGES TRUNK_FIRST_CELL OUT_INVERTER SETUP_REPAIR HOLD_REPAIR TRUNK_CELL CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN_PS SETUP_REPAIR_TNS SCAN_HOLD_CELLS MEMORY_CLOCK_CELL CLOCK_GATE_CELL
 export GRT_ITERATIONS GRT_HOLD_REPAIR GRT_ADJUSTMENT DRT_END_ITERATION FINAL_SOURCE FILL_CELLS CELL_GDS
-export BUMP_PITCH BUMP_PAD SOURCES_FILE TEST_CLOCK_DELAY STACK_COLUMNS
+export BUMP_PITCH BUMP_PAD SOURCES_FILE TEST_CLOCK_DELAY TEST_CLOCK_CELLS PORT_BUFFER_CELL PORT_BUFFER_SKIP STACK_COLUMNS
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -198,11 +198,11 @@ $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_route.sum
 # ECO on the routed database
 # ------------------------------------------------------------------
 ECO_SCRIPTS = $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_cells.tcl $(FLOW_DIR)/scan_hold.tcl \
-              $(FLOW_DIR)/test_clock_balance.tcl \
+              $(FLOW_DIR)/test_clock_balance.tcl $(FLOW_DIR)/grid_fix.tcl $(FLOW_DIR)/parasitics.tcl \
               $(FLOW_DIR)/stage_report.tcl
 
 $(BUILD_DIR)/8_eco.sum: $(BUILD_DIR)/8_route.odb $(ECO_SCRIPTS) FORCE
-	$(call stamp,$(BUILD_DIR)/8_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS) $(FLOW_COMMON),$(ROUTE_VARS) SCAN_HOLD_CELLS TEST_CLOCK_DELAY)
+	$(call stamp,$(BUILD_DIR)/8_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS) $(FLOW_COMMON),$(ROUTE_VARS) SCAN_HOLD_CELLS TEST_CLOCK_DELAY TEST_CLOCK_CELLS PORT_BUFFER_CELL PORT_BUFFER_SKIP)
 
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.sum
 	$(memory_guard)
@@ -213,8 +213,8 @@ $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.sum
 # ------------------------------------------------------------------
 # Final database and GDS
 # ------------------------------------------------------------------
-$(BUILD_DIR)/9_final.sum: $(BUILD_DIR)/$(FINAL_SOURCE).odb $(FLOW_DIR)/final.tcl FORCE
-	$(call stamp,$(BUILD_DIR)/$(FINAL_SOURCE).odb $(FUNC_SDC) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_COMMON),FINAL_SOURCE FILL_CELLS)
+$(BUILD_DIR)/9_final.sum: $(BUILD_DIR)/$(FINAL_SOURCE).odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/parasitics.tcl FORCE
+	$(call stamp,$(BUILD_DIR)/$(FINAL_SOURCE).odb $(FUNC_SDC) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/parasitics.tcl $(FLOW_DIR)/stage_report.tcl $(FLOW_COMMON),FINAL_SOURCE FILL_CELLS)
 
 $(BUILD_DIR)/9_final.odb: $(BUILD_DIR)/9_final.sum
 	$(call run_stage,9_final,$(OPENROAD_RUN) $(FLOW_DIR)/final.tcl)

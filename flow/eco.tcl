@@ -1,11 +1,13 @@
 # ==================================================================
 # eco.tcl
-# Timing repair on the routed database
+# Grid shapes, port buffers and timing repair on the routed database
 # ==================================================================
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 source $::env(FLOW_DIR)/eco_cells.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
+source $::env(FLOW_DIR)/grid_fix.tcl
 load_stage_corners $::env(BUILD_DIR)/8_eco_shift.odb
 set_kit_rc
 set_dont_use $::env(DONT_USE)
@@ -17,18 +19,29 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Extracted wires with via resistance, read back for each corner
+# (parasitics.tcl): without them this stage's view of fast-corner hold
+# at the memories was 55 ps worse than sign-off's, and its repair added
+# 8,105 buffers where 99 endpoints missed (run r07).
+extract_routed $::env(BUILD_DIR)/8_eco_start.spef
 stage_report 8_eco_start
 
 # ------------------------------------------------------------------
-# Repair
+# Grid shapes (grid_fix.tcl): metal removed, or added on M8 only
+# ------------------------------------------------------------------
+fix_grid_stacks
+fix_tall_m6_vias
+fix_even_m4_pads
+
+# ------------------------------------------------------------------
+# Port buffers and repair
 # ------------------------------------------------------------------
 # The routed database's cells, saved by the shift-mode step, tell which
 # nets both steps changed.
 set before [read_snapshot $::env(BUILD_DIR)/8_route_cells.txt]
 
 global_route -start_incremental
+buffer_ports_without_buffer $::env(PORT_BUFFER_CELL) $::env(PORT_BUFFER_SKIP)
 repair_design
 if {$::env(SETUP_REPAIR)} {
   repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_utilization 75
@@ -36,7 +49,9 @@ if {$::env(SETUP_REPAIR)} {
 if {$::env(HOLD_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 75
 }
+set locked [lock_unchanged $before]
 detailed_placement
+unlock $locked
 check_placement
 unroute_changed $before
 global_route -end_incremental
@@ -44,6 +59,8 @@ global_route -end_incremental
 detailed_route \
   -output_drc $::env(REPORT_DIR)/8_eco_drc.rpt \
   -droute_end_iter $::env(DRT_END_ITERATION) \
+  -drc_report_iter_step 8 \
   -verbose 1
+check_antennas
 
 write_db $::env(BUILD_DIR)/8_eco.odb

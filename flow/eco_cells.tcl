@@ -56,3 +56,90 @@ proc unroute_changed {before} {
   }
   puts "eco: $changed cells new, resized or moved, $nets nets to route again"
 }
+
+# ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+# Every port that switches gets a buffer of its own: an input drives
+# only buffers or inverters, an output is driven by one. Clock inputs
+# (their buffering is the clock tree's) and constant outputs (driven
+# by a tie cell) are left as they are.
+proc is_buffer_master {master} {
+  return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+proc buffer_ports_without_buffer {cell skip} {
+  set block [ord::get_db_block]
+  set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  if {[[ord::get_db] findMaster $cell] == "NULL"} {
+    error "eco: no cell $cell"
+  }
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    if {$net == "NULL" || [$net isSpecial] || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[lsearch -exact $skip $name] >= 0} {
+      continue
+    }
+    set needs 0
+    if {[$bterm getIoType] == "INPUT"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_buffer_master [[$iterm getInst] getMaster]]} {
+          set needs 1
+        }
+      }
+    } elseif {[$bterm getIoType] == "OUTPUT"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set master [[$iterm getInst] getMaster]
+          if {![is_buffer_master $master] && ![string match "TIE*" [$master getName]]} {
+            set needs 1
+          }
+        }
+      }
+    }
+    if {!$needs} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set tag [regsub -all {[^A-Za-z0-9_]} $name _]
+    insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
+      -buffer_name port_buffer_$tag -net_name port_buffer_net_$tag
+    lappend buffered $name
+  }
+  puts "eco: [llength $buffered] ports buffered: [lrange $buffered 0 9][expr {[llength $buffered] > 10 ? " ..." : ""}]"
+  return $buffered
+}
+
+# ------------------------------------------------------------------
+# Legalizing new cells only
+# ------------------------------------------------------------------
+# Cells that are as they were in the snapshot are locked while the
+# detailed placer legalizes, so that only new and resized cells move
+# and the wires of every other cell stay where they are.
+proc lock_unchanged {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] != "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    if {[dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] unchanged cells locked for legalization"
+  return $locked
+}
+
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}

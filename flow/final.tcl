@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
+source $::env(FLOW_DIR)/parasitics.tcl
 load_stage_corners $::env(BUILD_DIR)/$::env(FINAL_SOURCE).odb
 set_kit_rc
 set ::clock_tree_built 1
@@ -23,8 +24,6 @@ write_verilog $::env(BUILD_DIR)/9_final.v
 # ------------------------------------------------------------------
 # Extracted timing
 # ------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/9_final.spef
+extract_routed $::env(BUILD_DIR)/9_final.spef
 stage_report 9_final
 save_image -width 1600 $::env(REPORT_DIR)/9_final.png

@@ -143,8 +143,15 @@ GRT_ADJUSTMENT     = 0.15
 GRT_ITERATIONS     = 10
 GRT_HOLD_REPAIR    = 0
 DRT_END_ITERATION  = 64
-# Delay cell and most cells on the APB multiplexer's test input (ECO)
-TEST_CLOCK_DELAY   = HB4xp67_ASAP7_75t_R 12
+# Delay cells, each with its nominal delay in ps at the slow corner,
+# longest first, and the most cells in all, on the APB multiplexer's
+# test input (ECO)
+TEST_CLOCK_DELAY   = HB4xp67_ASAP7_75t_R 80 HB1xp67_ASAP7_75t_R 25
+TEST_CLOCK_CELLS   = 12
+# Buffer at each port that switches and has none (ECO); clock inputs
+# are the clock tree's
+PORT_BUFFER_CELL   = BUFx4_ASAP7_75t_R
+PORT_BUFFER_SKIP   = apb_pclk test_clk ref_clk
 # Memory and swap that detailed routing and the ECO need (Makefile guard)
 ROUTE_MEMORY_GB    = 64
 

@@ -70,14 +70,22 @@ proc mean_arrival {pin_names} {
 }
 
 # Balance the APB tree to the core tree in the mode now loaded (shift),
-# with delay_cell in a chain, at most max_cells of them.
-proc balance_test_clock {core_mux apb_mux delay_cell max_cells} {
+# with a chain of delay cells. cells is a list of pairs of a cell and
+# its nominal delay in ps, longest first. A cell is added while the
+# gap left is at least half its delay (the nominal one for its first,
+# then the last one measured), so the chain ends within half a cell of
+# the gap; the next, shorter type then trims what is left. At most
+# max_cells are added in all.
+proc balance_test_clock {core_mux apb_mux cells max_cells} {
   set block [ord::get_db_block]
   set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
   foreach name [list $core_mux $apb_mux] {
     if {[$block findInst $name] == "NULL"} {
       error "test_clock_balance: no instance $name"
     }
+  }
+  if {[llength $cells] == 0 || [llength $cells] % 2 != 0} {
+    error "test_clock_balance: cells must be pairs of a cell and its delay, not '$cells'"
   }
   set core_inst [$block findInst $core_mux]
   set apb_inst  [$block findInst $apb_mux]
@@ -95,26 +103,26 @@ proc balance_test_clock {core_mux apb_mux delay_cell max_cells} {
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set added 0
   set delay 0.0
-  while {$added < $max_cells} {
-    set now   [get_property $test_pin arrival_max_rise]
-    set delay [expr {$now - $start}]
-    # Stop when one more cell would overshoot by more than it undershoots
-    if {$added > 0} {
-      set step [expr {$delay / $added}]
-      if {$target - $delay < $step / 2} {
-        break
-      }
-    } elseif {$target <= 0} {
-      break
+  set used {}
+  foreach {delay_cell step} $cells {
+    if {[[ord::get_db] findMaster $delay_cell] == "NULL"} {
+      error "test_clock_balance: no cell $delay_cell"
     }
-    insert_buffer -buffer_cell $delay_cell -load_pins [list $test_pin] -location $location \
-      -buffer_name test_clk_apb_delay_$added -net_name test_clk_apb_delay_net_$added
-    incr added
+    set of_type 0
+    while {$added < $max_cells && $target - $delay >= $step / 2.0} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $test_pin] -location $location \
+        -buffer_name test_clk_apb_delay_$added -net_name test_clk_apb_delay_net_$added
+      set now   [get_property $test_pin arrival_max_rise]
+      set step  [expr {$now - $start - $delay}]
+      set delay [expr {$now - $start}]
+      incr added
+      incr of_type
+    }
+    lappend used $delay_cell $of_type
   }
   if {$added == $max_cells} {
     puts "test_clock_balance: stopped at the limit of $max_cells cells"
   }
-  puts [format "test_clock_balance: %d %s cells, %.1f ps of delay against a gap of %.1f ps" \
-    $added $delay_cell $delay $target]
+  puts [format "test_clock_balance: %s, %.1f ps of delay against a gap of %.1f ps" $used $delay $target]
   return $added
 }
