@@ -36,7 +36,7 @@ export PLACE_DENSITY SYNC_FIRST_STAGE
 export FF_CELL_LIBS FF_MACRO_LIBS CLOCK_WIRE_LAYER CORE_CLOCK_MUX APB_CLOCK_MUX REF_BUFFER
 export TRUNK_STAGES TRUNK_FIRST_CELL OUT_INVERTER SETUP_REPAIR HOLD_REPAIR TRUNK_CELL CTS_ROOT_BUFFER CTS_BUFFERS HOLD_MARGIN_PS SETUP_REPAIR_TNS SCAN_HOLD_CELLS MEMORY_CLOCK_CELL CLOCK_GATE_CELL
 export GRT_ITERATIONS GRT_HOLD_REPAIR GRT_ADJUSTMENT DRT_END_ITERATION FINAL_SOURCE FILL_CELLS CELL_GDS
-export BUMP_PITCH BUMP_PAD SOURCES_FILE TEST_CLOCK_DELAY TEST_CLOCK_CELLS PORT_BUFFER_CELL PORT_BUFFER_SKIP STACK_COLUMNS
+export BUMP_PITCH BUMP_PAD SOURCES_FILE TEST_CLOCK_DELAY TEST_CLOCK_CELLS PORT_BUFFER_CELL PORT_BUFFER_SKIP ECO_SETUP_TNS STACK_COLUMNS
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -197,17 +197,18 @@ $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_route.sum
 # ------------------------------------------------------------------
 # ECO on the routed database
 # ------------------------------------------------------------------
-ECO_SCRIPTS = $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_cells.tcl $(FLOW_DIR)/scan_hold.tcl \
+ECO_SCRIPTS = $(FLOW_DIR)/eco_shift.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_cells.tcl $(FLOW_DIR)/scan_hold.tcl \
               $(FLOW_DIR)/test_clock_balance.tcl $(FLOW_DIR)/grid_fix.tcl $(FLOW_DIR)/parasitics.tcl \
               $(FLOW_DIR)/stage_report.tcl
 
 $(BUILD_DIR)/8_eco.sum: $(BUILD_DIR)/8_route.odb $(ECO_SCRIPTS) FORCE
-	$(call stamp,$(BUILD_DIR)/8_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS) $(FLOW_COMMON),$(ROUTE_VARS) SCAN_HOLD_CELLS TEST_CLOCK_DELAY TEST_CLOCK_CELLS PORT_BUFFER_CELL PORT_BUFFER_SKIP)
+	$(call stamp,$(BUILD_DIR)/8_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS) $(FLOW_COMMON),$(ROUTE_VARS) SCAN_HOLD_CELLS TEST_CLOCK_DELAY TEST_CLOCK_CELLS PORT_BUFFER_CELL PORT_BUFFER_SKIP ECO_SETUP_TNS)
 
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.sum
 	$(memory_guard)
 	$(call run_stage,8_eco_shift,$(OPENROAD_RUN) $(FLOW_DIR)/eco_shift.tcl)
 	$(call run_stage,8_eco,$(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl)
+	$(call run_stage,8_eco_route,$(OPENROAD_RUN) $(FLOW_DIR)/eco_route.tcl)
 	@cat $(REPORT_DIR)/8_eco_start.txt
 
 # ------------------------------------------------------------------

@@ -44,7 +44,7 @@ global_route -start_incremental
 buffer_ports_without_buffer $::env(PORT_BUFFER_CELL) $::env(PORT_BUFFER_SKIP)
 repair_design
 if {$::env(SETUP_REPAIR)} {
-  repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_utilization 75
+  repair_timing -setup -repair_tns $::env(ECO_SETUP_TNS) -max_utilization 75
 }
 if {$::env(HOLD_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 75
@@ -56,11 +56,7 @@ check_placement
 unroute_changed $before
 global_route -end_incremental
 
-detailed_route \
-  -output_drc $::env(REPORT_DIR)/8_eco_drc.rpt \
-  -droute_end_iter $::env(DRT_END_ITERATION) \
-  -drc_report_iter_step 8 \
-  -verbose 1
-check_antennas
-
-write_db $::env(BUILD_DIR)/8_eco.odb
+# Detailed routing runs in a session of its own (eco_route.tcl): with
+# both corners' libraries and parasitics loaded here, the router's
+# workers pushed this process to 60 GB and it stalled on swap (run r08).
+write_db $::env(BUILD_DIR)/8_eco_placed.odb

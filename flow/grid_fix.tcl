@@ -24,14 +24,6 @@
 # - the M8 shapes of each stack are covered by one rectangle as tall as
 #   the M8-M9 via's landing.
 
-proc grid_fix_via_key {via} {
-  set key {}
-  foreach shape [$via getBoxes] {
-    lappend key [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-  }
-  return $key
-}
-
 proc grid_fix_via {box} {
   set via [$box getTechVia]
   if {$via == "NULL"} {

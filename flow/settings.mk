@@ -135,6 +135,10 @@ HOLD_REPAIR        = 1
 HOLD_MARGIN_PS     = 10
 SCAN_HOLD_CELLS    = HB4xp67_ASAP7_75t_R 34 HB1xp67_ASAP7_75t_R 12
 SETUP_REPAIR_TNS   = 10
+# Share of setup-violating endpoints that the ECO's repair works on, in
+# percent: on the routed database every one (the stages before work on
+# the worst tenth, which kept their run time down)
+ECO_SETUP_TNS      = 100
 
 # ------------------------------------------------------------------
 # Routing
