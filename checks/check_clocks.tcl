@@ -76,9 +76,18 @@ if {[regexp {^[89]_} [file tail $database]]} {
     fail "$database has no routed wires to extract"
     verdict
   }
+  # Extraction with via resistance, written to SPEF and read back: the
+  # timing does not take the extraction's parasitics directly, and the
+  # figures of run r07 were read without them (runs/r08_eco.rst).
+  source $::env(FLOW_DIR)/parasitics.tcl
+  set_cut_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set parasitics "extracted from the routed wires of $routed nets"
+  set spef [file join [file dirname $database] check_clocks_${mode}_${corner}.spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  set parasitics "extracted from the routed wires of $routed nets, read back from SPEF"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"

@@ -29,7 +29,7 @@ r06   4248588 clock tree   -10.6     -0.011     +9.0       n/a      n/a      28,
 r06   4248588 global route +0.3      0          -24.2      0        n/a      28,353     r06_routed_pass.rst
 r06   4248588 detail route stopped   stopped    stopped    n/a      37,786   28,353     r06_routed_pass.rst
 r07   9b8fb37 global route +0.2      0          -24.6      0        n/a      28,348     r07_narrow_stacks.rst
-r07   9b8fb37 detail route +88.5     0          -79.5      n/a      0        28,348     r07_narrow_stacks.rst
+r07   9b8fb37 detail route -44.5     -0.886     -24.7      n/a      0        28,348     r07_narrow_stacks.rst
 ===== ======= ============ ========= ========== ========== ======== ======== ========== ========================
 
 Area is the synthesized standard-cell area up to r03 and the placed cell area
@@ -38,8 +38,10 @@ database, with setup repair off, and was stopped in detailed routing. The
 DRC column of r05's detailed route gives the markers open when the kernel
 killed the router at 47 GB, 60% into its first pass; that of r06 gives the
 markers after its third pass, when it was stopped because the M3 shorts under
-the power straps no longer fell (its record, section 4); r07's detailed route row gives the final stage's
-extracted timing of the routed database, before the ECO, and 0 router markers. After r05, three clock
+the power straps no longer fell (its record, section 4); r07's detailed route row gives sign-off's
+timing of the routed database, before the ECO, and 0 router markers; the
+final stage's own report had read +88.5 ps and -79.5 ps, without the
+extracted parasitics (r08's record, section 3). After r05, three clock
 trees were built on its placed database and measured before repair (section 3
 of its record); the last, the clock stage of commit 9300a37, reads 562.0 ps of
 insertion and 92.8 ps of skew at SS against 613.7 ps and 126.9 ps in r05. r01 stopped at scan stitching
