@@ -101,9 +101,12 @@ The project's checks on ``9_final.odb``:
    scan_shift: PASS 64 chains, 28910 flops
 
 The trunk was routed on M4 and M5 only, so its M6 rule was not used; the
-plant of a default-width M6 trunk wire made the check fail. With extracted
-wires the insertion is 178 ps below the placement estimate (set_wire_rc on M5
-overstates the tree's wires), and the fast corner now meets both targets.
+plant of a default-width M6 trunk wire made the check fail. Correction
+(run r08): the check's timing did not use the parasitics it extracted, nor
+did the final stage's (the +88.5 ps and -79.5 ps above). With the extraction
+read back from SPEF (commit 650b25c) the same database reads 539.3 ps of
+insertion and 100.2 ps of skew at SS, 379.1 ps and 72.2 ps at FF, near the
+tree stage's estimate; the fast corner misses insertion too.
 The scan check first failed to build, since its cell models lacked the
 ICGx3 gate of the clock stage; ``checks/scan_cells.v`` now has it.
 
@@ -112,7 +115,8 @@ ICGx3 gate of the clock stage; ``checks/scan_cells.v`` now has it.
 
 The shift-mode step put two HB4xp67 cells on the APB test clock (163.5 ps
 against a 200.7 ps gap) and 79 scan hold cells. The functional repair then
-found no setup miss and 6,041 hold misses and inserted 8,105 buffers, which
+found no setup miss and 6,041 hold misses (a view without parasitics, see
+above; sign-off found 99) and inserted 8,105 buffers, which
 took hold from -79.5 ps to +10.0 ps on the extracted wires, with 13,340 cells
 new or moved and 12,769 nets unrouted. Its detailed routing then went wrong:
 1,595,525 markers at 20% of its first pass, and the kernel's out-of-memory
