@@ -211,6 +211,13 @@ $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/8_eco.sum
 	$(call run_stage,8_eco_route,$(OPENROAD_RUN) $(FLOW_DIR)/eco_route.tcl)
 	@cat $(REPORT_DIR)/8_eco_start.txt
 
+# Grid shapes only, on the routed database (FINAL_SOURCE = 8_eco_grid)
+$(BUILD_DIR)/8_eco_grid.sum: $(BUILD_DIR)/8_route.odb $(FLOW_DIR)/eco_grid.tcl $(FLOW_DIR)/grid_fix.tcl FORCE
+	$(call stamp,$(BUILD_DIR)/8_route.odb $(FLOW_DIR)/eco_grid.tcl $(FLOW_DIR)/grid_fix.tcl $(FLOW_COMMON),)
+
+$(BUILD_DIR)/8_eco_grid.odb: $(BUILD_DIR)/8_eco_grid.sum
+	$(call run_stage,8_eco_grid,$(OPENROAD_RUN) $(FLOW_DIR)/eco_grid.tcl)
+
 # ------------------------------------------------------------------
 # Final database and GDS
 # ------------------------------------------------------------------

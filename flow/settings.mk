@@ -162,7 +162,10 @@ ROUTE_MEMORY_GB    = 64
 # ------------------------------------------------------------------
 # Final
 # ------------------------------------------------------------------
-FINAL_SOURCE       = 8_eco
+# Database that the final stage fills and streams: the routed database
+# with the grid shapes mended (8_eco_grid). The timing ECO (8_eco) is
+# left out until its detailed routing works on the routed database.
+FINAL_SOURCE       = 8_eco_grid
 FILL_CELLS         = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 CELL_GDS           = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
