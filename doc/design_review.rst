@@ -51,7 +51,7 @@ DR-9  medium   One write that sets enable and a     Divider writes only while di
                torn divider                         three apb_clk cycles later             rule
 DR-10 high     North row needs 308 um against       15 um channels for 256x128 pairs;      floorplan check in CI; first   placed, passes
                a 303 um core                        script checks each row, moves macros   placed floorplan
-DR-11 medium   Double-width trunk on M6 or M7       M6 at 0.160 um with extra spacing,     DRC of the first routed run;   not run
+DR-11 medium   Double-width trunk on M6 or M7       M6 at 0.160 um with extra spacing,     DRC of the first routed run;   passes (r08)
                breaks width rules and takes         M5 or M7 at minimum width              M7 reservation check
                reserved M7 tracks
 DR-12 med-high RVT trunk and mux cost 136 ps        LVT or SLVT trunk; 135 ps trunk and    insertion and skew script at   fails:
@@ -91,12 +91,18 @@ DR-12 fails in every attempt so far: ``checks/check_clocks.sh`` reads 614 ps of
 insertion and 127 ps of skew at SS (424 ps and 94 ps at FF) after the tree of
 run r05, 537 ps and 103 ps after the second tree of the trial run r04, and
 562 ps and 93 ps (398 ps and 78 ps at FF) with the upsized clock gates of
-commit 9300a37, which run r06 used (the same figures after its repair); the
-cause is recorded in run r05. DR-11 and DR-13 need a routed database and the IR
-analysis, which neither run r05 (out of memory in detailed routing) nor run r06
-reached: r06's detailed routing stalled on M3 shorts at the grid's rail-to-M9
-via stacks, which bore on DR-13's choice of no straps on M3 to M7 (commit
-9b8fb37 narrows the stacks to four cuts; ``runs/r06_routed_pass.rst``,
-section 4). The DR-11 check of the trunk's M6 width is now part of
-``check-layout``; it has run only on an unrouted database, where it fails
-for want of a routed trunk, as it should.
+commit 9300a37, which runs r06 to r08 used; on r08's routed database, with
+the extracted wires read from SPEF, 539.3 ps and 100.2 ps at SS and 379.1 ps
+and 72.2 ps at FF (before commit 650b25c the check read r07's wires without
+parasitics, 383.8 ps and 117.1 ps). The cause is recorded in run r05.
+DR-11 passes on the routed database of run r08: ``check-layout`` finds the
+trunk's five nets on M3 to M5 with no M6 segment, the reserved M7 tracks
+empty of signal and power shapes, and sign-off's DRC passes (206 of the 1,026 windows drawn, no marker in a
+rule that stock blocks keep); the check's
+M6 width rule fails on a planted default-width M6 trunk wire
+(``checks/plant_trunk_width.tcl``). DR-13 rests on sign-off's ``ir`` check
+of run r08, which had not judged it when this commit was made. Run r06's detailed routing had stalled on M3 shorts at
+the grid's rail-to-M9 via stacks (commit 9b8fb37 narrowed them to four
+cuts), and the narrowed stacks' M6 and M8 shapes broke three DRC rules in
+run r07, which ``flow/grid_fix.tcl`` mends (``runs/r08_eco.rst``,
+section 2).

@@ -184,6 +184,12 @@ check-floorplan utilization, keep-out, pin sides, macro          (previous runs)
                 database (CI)
 =============== ================================================ ============================
 
+On a routed database ``check-clocks`` extracts the wires with the platform's
+via resistances, writes them to SPEF and reads them back; until commit 650b25c
+it timed the routed clock tree without the parasitics it extracted, and its
+figures for run r07 (383.8 ps and 117.1 ps at SS) were too low. The planted
+faults were not run again after that change.
+
 The shift simulation is two-state, so it cannot see an unknown; opens are
 caught by the link trace and by data mismatches, and ``--sim icarus`` gives a
 four-state shift in about 20 minutes. The reset bench sends no stream traffic,

@@ -30,6 +30,8 @@ r06   4248588 global route +0.3      0          -24.2      0        n/a      28,
 r06   4248588 detail route stopped   stopped    stopped    n/a      37,786   28,353     r06_routed_pass.rst
 r07   9b8fb37 global route +0.2      0          -24.6      0        n/a      28,348     r07_narrow_stacks.rst
 r07   9b8fb37 detail route -44.5     -0.886     -24.7      n/a      0        28,348     r07_narrow_stacks.rst
+r08   2bd9c73 ECO repair   +1.7      0          +10.0      n/a      n/a      n/a        r08_eco.rst
+r08   0dcc5dc final        -44.5     -0.887     -24.7      n/a      0        28,348     r08_eco.rst
 ===== ======= ============ ========= ========== ========== ======== ======== ========== ========================
 
 Area is the synthesized standard-cell area up to r03 and the placed cell area
@@ -41,7 +43,11 @@ markers after its third pass, when it was stopped because the M3 shorts under
 the power straps no longer fell (its record, section 4); r07's detailed route row gives sign-off's
 timing of the routed database, before the ECO, and 0 router markers; the
 final stage's own report had read +88.5 ps and -79.5 ps, without the
-extracted parasitics (r08's record, section 3). After r05, three clock
+extracted parasitics (r08's record, section 3). r08's ECO repair row gives the
+timing ECO's own figures before its routing, which did not finish; r08's
+final row is r07's routed database with the grid mended, timed by sign-off,
+and its DRC column is sign-off's DRC (no marker in a rule that stock blocks
+keep). After r05, three clock
 trees were built on its placed database and measured before repair (section 3
 of its record); the last, the clock stage of commit 9300a37, reads 562.0 ps of
 insertion and 92.8 ps of skew at SS against 613.7 ps and 126.9 ps in r05. r01 stopped at scan stitching

@@ -13,9 +13,10 @@ its own PLL.
 
 ![Routed layout](runs/layout.png)
 
-The picture above is the routed and filled design of run r07 (flow of commit
-9b8fb37), before the ECO: M9 straps in olive, routing in blue, green and
-purple, the PLL in the southwest corner.
+The picture above is the routed and filled design of run r08 (run r07's
+routed database with the grid's via stacks mended, flow of commit 0dcc5dc):
+M9 straps in olive, routing in blue, green and purple, the PLL in the
+southwest corner.
 
 ![Placed layout](runs/placement.png)
 
@@ -27,26 +28,35 @@ straps in olive.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit c68834b and the
-die outline is fixed at 367.200 x 263.520 um. Run r07 (flow of commit 9b8fb37,
-`runs/r07_narrow_stacks.rst`) is the first routed run: detailed routing
-ended with 0 markers after narrowing the power grid's rail-to-M9 via stacks,
-which had stalled run r06 on M3 shorts. The final stage and GDS were made from
-the routed database without the ECO, and a whole `signoff run` on them had
-judged 23 checks when this commit was made: lock, size, bench, design,
-coverage, mutants, structure, antenna, placement, equiv, gatesim, LVS,
-crossings, grid, parasitics, corners and power pass (their pending rows are
-removed); DRC fails on three rules at the narrowed via stacks, and slack,
-electrical and rtl fail (`signoff/pending` gives each figure). The ECO, which
-mended hold on the extracted wires (-79.5 ps to +10.0 ps), failed in its
-re-routing. Insertion and skew from the PLL read 383.8 ps and 117.1 ps at SS
-on the extracted layout (246.0 ps and 78.2 ps at FF) against 350 ps and 80 ps,
-and the cell count is 2.9 times the plan.
+die outline is fixed at 367.200 x 263.520 um. Run r08 (flow of commit
+0dcc5dc, `runs/r08_eco.rst`) is the signed-off candidate: run r07's routed
+database (0 router markers) with the power grid's via-stack shapes mended,
+then fill, the GDS and a whole `signoff run`, whose verdict and figures are
+in the table below and in `signoff/pending`.
+When this commit was made the run had judged these checks: lock, size,
+bench, structure, design, coverage, equiv, gatesim, mutants, power,
+placement, DRC (clean at the mended stacks), LVS, crossings, parasitics and
+corners pass, antenna is N/A; electrical, slack and rtl fail with their
+pending rows; the rest (macros, grid, routing, clocks, sdc, constrained,
+exceptions, ir, goals, faults, record, levels) was still running.
+
+The timing ECO (`flow/eco_shift.tcl`, `flow/eco.tcl`) now sees the same
+timing as the sign-off and repaired setup (-44.4 ps to +1.7 ps) and hold
+(to +10.0 ps, 1,780 buffers), buffered the 132 bare ports and mended 34 slew
+nets, but its detailed routing on the routed database opened 1.8 million
+markers at 20% of the first pass in three tries, so the signed-off candidate
+does not have it (`runs/r08_eco.rst`, section 5). With the extracted wires
+read correctly (commit 650b25c), insertion and skew from the PLL are 539.3 ps
+and 100.2 ps at SS (379.1 ps and 72.2 ps at FF) against 350 ps and 80 ps, and
+the cell count is 2.9 times the plan.
 
 ## Targets and results
 
 Figures come from run r05 (flow of commit 027f0ac, RTL of c68834b) up to
-placement and from run r06 (flow of commit 4248588) after it, unless a row says
-otherwise. Setup is at SS (0.63 V, 100 C), hold at FF, with the SDC's
+placement, from run r06 (flow of commit 4248588) for the tree and global
+routing, and from run r08 (r07's routed database of flow 9b8fb37, grid mended
+by the flow of commit 0dcc5dc) for the routed design and sign-off, unless a row
+says otherwise. Setup is at SS (0.63 V, 100 C), hold at FF, with the SDC's
 5% derates and 40 ps setup and 10 ps hold uncertainty.
 
 | Target | Limit | Measured | State |
@@ -63,18 +73,19 @@ otherwise. Setup is at SS (0.63 V, 100 C), hold at FF, with the SDC's
 | Setup WNS, shift, 10 ns, at placement | 0 | +5,191.9 ps, hold +14.6 ps | closed at placement |
 | Setup and hold after the tree | 0 | setup -10.6 ps (SS), hold +9.0 ps (FF) | open until routing |
 | Setup and hold at global routing | 0 | setup +0.3 ps (SS), hold -24.2 ps (FF), TNS -0.49 ns | open: hold left to the ECO |
-| Setup and hold, `signoff` slack, routed (r07, no ECO) | 0 | func setup -44.5 ps SS, hold -24.7 ps FF; shift hold -302 ps SS (394 endpoints) | open |
+| Setup and hold, `signoff` slack, routed (r08, no timing ECO) | 0 | func setup -44.5 ps SS (60 endpoints, TNS -0.887 ns); func hold -8.6 ps SS, -17.1 ps TT, -24.7 ps FF (99 endpoints, -0.378 ns); shift hold -302.5 ps SS, -250.9 ps TT, -228.7 ps FF (APB to core, 394 to 623 endpoints); shift removal -49.6 ps (rst_n); shift output hold -60.9 ps (apb_prdata) | open: the timing ECO repairs them but does not route |
+| Slew and port buffers (`signoff` electrical) | Liberty's limits; a buffer at each switching port | r08: 314 pins over 320 ps at SS (worst 425.1 ps); 132 ports without a buffer | open: mended in the timing ECO, which does not route |
 | Uncertainty 40 ps setup, 10 ps hold; port budgets 0.50, 0.65, 4.5, 4.0 ns | as specified | in the SDC; `signoff --early` sdc, constrained and exceptions pass on the r05 placement | closed |
 | Utilization at RTL freeze | 52% at global placement, aspect 1.4 | 51.8%, core 362.880 x 259.200 um, die 367.200 x 263.520 um; 53.8% placed, 57.3% at global routing (r06) | closed |
 | SLVT share | at most 32% | 0.3% placed, 4.0% at global routing (r06) | closed |
-| Insertion from the PLL pin | 350 ps at every corner | 383.8 ps SS, 246.0 ps FF on r07's extracted layout (562 ps and 398 ps estimated at the tree stage) | open at SS |
-| Skew at the flops | 80 ps at every corner | 117.1 ps SS, 78.2 ps FF (func, r07 extracted); 249.4 ps in shift at SS before the ECO's test-mode delay | open at SS |
+| Insertion from the PLL pin | 350 ps at every corner | 539.3 ps SS, 379.1 ps FF on r08's routed layout, extracted wires read from SPEF (562 ps and 398 ps estimated at the tree stage) | open |
+| Skew at the flops | 80 ps at every corner | 100.2 ps SS, 72.2 ps FF (func, r08); 376.8 ps in shift at SS without the ECO's test-mode delay | open at SS |
 | Reference route transition | under 25 ps, buffers only | 11.2 ps SS, 6.1 ps FF, two BUFx6f | closed |
 | PLL keep-out and reserved M7 tracks | empty | empty on r07's routed database; trunk routed on M4 and M5 | closed |
 | Global routing overflow | none | none (r06; 19.9% of resources) | closed |
-| Detailed routing, DRC, LVS, antennas | clean | r07: 0 router markers, LVS and antenna pass; DRC fails M6.AUX.3, M8.L.1, M8.W.1 at the via stacks | open: DRC |
+| Detailed routing, DRC, LVS, antennas | clean | r07: 0 router markers; r08 (grid mended): `signoff` drc passes on 206 of 1,026 windows, antenna N/A (the kit has no antenna rules), LVS passes (metal and vias traced to every pin; the kit has no device deck) | closed |
 | Static IR drop per net | 2% | not judged yet by the running sign-off at this commit | open |
-| Hand-off views (GDS, LEF, Liberty) | built | GDS of r07 (routed, before the ECO), DEF, netlist, SPEF; no block LEF or Liberty | open |
+| Hand-off views (GDS, LEF, Liberty) | built | GDS of r08 (routed, grid mended, no timing ECO), DEF, netlist, SPEF; no block LEF or Liberty | open |
 
 The size miss has a cause that the area work did not remove: the detector holds
 coherent sums of eight candidates times four antennas with a snapshot of each
@@ -99,23 +110,36 @@ Run r06 ran with 40 GB of swap, which cost little time, and the Makefile now
 stops the route and ECO stages on a machine with less than 64 GB of memory and
 swap. Its first three passes took 2 h 28 min on twelve threads and left the
 M3 shorts of the grid's via stacks (`runs/r06_routed_pass.rst`, section 4).
-In shift mode the APB tree arrives about 330 ps before the core tree; the ECO
-stage now delays test_clk into the APB multiplexer to the core tree's mean
-arrival (three HB4xp67 on the tree database) before it mends the scan inputs.
+In shift mode the APB tree arrives about 300 ps before the core tree's mean
+(258.2 ps against 562.3 ps at SS on the extracted wires); the ECO's shift step
+delays test_clk into the APB multiplexer by four HB4xp67 (332.3 ps) before it
+mends the scan inputs, in the unrouted ECO database only.
 
 Known weaknesses:
 - Mutant survivors: the fresh-status flag in `csi_cfg_sync` stuck at 1 (the
   stale-counter window it opens is about one APB cycle wide and no read lands
   in it); the CORDIC normalization length in `csi_trs_cordic` (the bench
   accepts phases within 4 units).
-- The ECO stage (`flow/eco_shift.tcl`, `flow/eco.tcl`) ran on r07's routed
-  database: its repair mended hold (-79.5 ps to +10.0 ps, 8,105 buffers), but
-  its re-routing of 12,769 nets opened 1.6 million markers and was killed for
-  memory, so the sign-off ran on the routed database without it.
-- The grid's narrowed via stacks break three DRC rules on M6 and M8
-  (`runs/r07_narrow_stacks.rst`, section 7).
-- `rtl` finds 10,585 registers whose next state was not shown equal to the
-  RTL; not yet analysed.
+- The timing ECO (`flow/eco_shift.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`)
+  repairs setup, hold, slew and port buffers on the routed database, but
+  OpenROAD's detailed router, run again on the routed database, reported
+  1.8 million markers at 20% of its first pass in all three tries, whatever
+  the guides (`runs/r08_eco.rst`, section 5); the cause was not found. The
+  next attempt is to make these repairs at global routing and route once.
+- Until commit 650b25c the flow's own timing after routing and the clock
+  check did not use the parasitics they extracted: r07's final report and
+  clock figures (+88.5 ps setup, -79.5 ps hold, 383.8 ps insertion) were
+  wrong, and r07's ECO added 8,105 hold buffers for 99 real misses.
+- `rtl` finds 10,585 registers whose next states differ from the RTL's in
+  its random runs, although `equiv` proves the final netlist equal to the
+  synthesized one and the bench passes on both netlists. 10,445 flops are
+  named after a net alias rather than their RTL register, because of
+  `opt -purge` in `flow/synth.tcl`; the fix (`runs/r08_eco.rst`, section 6)
+  needs a rebuild from synthesis, and whether it clears the check is not yet
+  known.
+- The grid's via-stack shapes are mended on the routed database by
+  `flow/grid_fix.tcl`, not drawn right by `flow/pdn.tcl`; a rebuild of the
+  grid should draw them so.
 - The clock stage left the multiplexer's net with the port name
   `core_clk_out`, so a netlist written from r05's databases assigns the port to
   itself; the scan check found it and `flow/cts.tcl` now renames the net. The
@@ -147,7 +171,8 @@ Other targets:
 | Command | Result |
 |---|---|
 | `make place` | synthesis, scan, floorplan, power grid and placement (with timing repair) in `build/flow/` |
-| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | clock trunk and tree with repair at both corners, global routing, detailed routing, the ECO in both modes, fill and extraction, GDS |
+| `make cts`, `grt`, `route`, `final`, `gds` | clock trunk and tree with repair at both corners, global routing, detailed routing, the grid shapes mended on the routed database with fill and extraction, GDS |
+| `make eco` | the timing ECO in both modes on the routed database (its detailed routing does not finish yet; `FINAL_SOURCE=8_eco` makes the final stage take it) |
 | `make signoff` | everything above, then the whole `signoff run` and the project's checks |
 | `make check-scan`, `check-reset`, `check-clocks`, `check-layout` | the project's own checks of the final database (`doc/verification.rst`, section 5) |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, layers and M7 reservation of the placed database |
