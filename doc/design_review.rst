@@ -55,9 +55,9 @@ DR-11 medium   Double-width trunk on M6 or M7       M6 at 0.160 um with extra sp
                breaks width rules and takes         M5 or M7 at minimum width              M7 reservation check
                reserved M7 tracks
 DR-12 med-high RVT trunk and mux cost 136 ps        LVT or SLVT trunk; 135 ps trunk and    insertion and skew script at   fails:
-               against 100; total insertion 341     215 ps tree; slow corner binds         every corner                   562 ps,
-               of 350 ps                                                                                                  93 ps 
-DR-13 medium   No straps on M3 to M7: rail drop     M9 pitch 15 um per net, multi-cut      signoff ir on the first full   not run
+               against 100; total insertion 341     215 ps tree; slow corner binds         every corner                   539 ps,
+               of 350 ps                                                                                                  100 ps (r08)
+DR-13 medium   No straps on M3 to M7: rail drop     M9 pitch 15 um per net, multi-cut      signoff ir on the first full   fails (r08)
                about 18 mV at a 50 um pitch         vias, set by the first IR result       run, with bump feed points
 RC-1  high     core_clk exists only inside the      Core clock output port                 integration notes; SDC; bench  port built
                block, so neighbours cannot time     ``core_clk_out`` after the test mux;   clocks its stream drivers from
@@ -101,7 +101,10 @@ empty of signal and power shapes, and sign-off's DRC passes (206 of the 1,026 wi
 rule that stock blocks keep); the check's
 M6 width rule fails on a planted default-width M6 trunk wire
 (``checks/plant_trunk_width.tcl``). DR-13 rests on sign-off's ``ir`` check
-of run r08, which had not judged it when this commit was made. Run r06's detailed routing had stalled on M3 shorts at
+of run r08: it fails, with 63.8% (447 mV) on VDD and 86.8% (608 mV) on VSS
+at memory supply pins, 101 mV at the worst standard cell and 16.1 mV on
+average on VDD, and 2.8% on the PLL's pair, against 2%; the cause is not yet
+analysed. Run r06's detailed routing had stalled on M3 shorts at
 the grid's rail-to-M9 via stacks (commit 9b8fb37 narrowed them to four
 cuts), and the narrowed stacks' M6 and M8 shapes broke three DRC rules in
 run r07, which ``flow/grid_fix.tcl`` mends (``runs/r08_eco.rst``,

@@ -192,3 +192,52 @@ same wires. The 212.6 ps slew is at the input of a leaf buffer below the
 despreader's write clock gate, whose net drives the leaf at 68 ps of delay;
 the shift-mode skew is the APB tree, which the timing ECO's test-clock delay
 (332.3 ps) would have moved to the core tree's mean.
+
+8 Sign-off
+==========
+
+``signoff run signoff/pinedale_csi.toml -j 10 --record`` on ``9_final.odb``
+and ``9_final.gds`` took 7,145 s:
+
+::
+
+   SIGNOFF FAIL pinedale_csi (not signed off): 22 passed; failed: sdc, record;
+   open: rtl, ir, slack, clocks, electrical; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+- drc passes: no marker on the 206 windows drawn in a rule that stock blocks
+  keep (103,871 markers lie in 25 stock rules); lvs passes (metal and vias
+  traced to every pin), as do routing, grid, macros, crossings, equiv,
+  gatesim, power and the rest.
+- slack: func setup -44.5 ps at SS (60 endpoints); func hold -8.6 ps SS,
+  -17.1 ps TT, -24.7 ps FF (99 endpoints at FF, scan inputs of the detector);
+  shift hold -302.5 ps SS, -250.9 ps TT, -228.7 ps FF (394 to 623 endpoints,
+  APB registers into ``u_cfg_sync``), shift removal -49.6 ps (``rst_n``),
+  shift output hold -60.9 ps (``apb_prdata``): r07's figures, since no timing
+  change was routed.
+- electrical: 314 pins over 320 ps at SS (worst 425.1 ps), 132 bare ports.
+- clocks: clock-pin slew up to 171.8 ps at TT on 5 pins (ASAP7 limit 60 ps).
+- ir: VDD 63.8% (447 mV) and VSS 86.8% (608 mV) at memory supply pins,
+  VDDPLL 2.80%, VSSPLL 2.78%. The worst standard cell drops 101 mV on VDD and
+  the average is 16.1 mV (2.3%), so the rails' four-cut stacks under the M9
+  straps do not carry the core's current either; DR-13 fails.
+- rtl: 10,585 registers and 1,285 macro inputs, as in r07 (section 6).
+- sdc: ``object 'NULL' not found`` at ``constraints/func.sdc:132``, in the
+  walk through the clock gates' trees of lines 147 and 153. The same walk in a
+  plain session on ``9_final.odb`` finds a net on every pin, so the cause is
+  not yet known. It had no pending row.
+- record: the pending row said no run had written ``runs/signoff.csv``; this
+  run wrote it (18 figures), so nothing failed under the row and the check
+  failed on the stale row. The row is removed.
+
+Figures of the run (``runs/signoff.csv``): 146,382 synthesized cells, cell
+area 28,348 um2 in a core of 94,058 um2, 1.32 m of wire, 112.1 mW, setup
+slack -44.5 ps, hold slack -302.5 ps, 122,420 timed endpoints, 21
+exceptions.
+
+9 Stage times
+=============
+
+Twelve threads unless said: ECO shift step 322 s, ECO repair 612 s, grid
+mending 106 s, final 364 s (fourteen threads), GDS 32 s; the ECO routing
+tries were stopped after 9, 24 and 22 minutes.

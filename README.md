@@ -33,12 +33,16 @@ die outline is fixed at 367.200 x 263.520 um. Run r08 (flow of commit
 database (0 router markers) with the power grid's via-stack shapes mended,
 then fill, the GDS and a whole `signoff run`, whose verdict and figures are
 in the table below and in `signoff/pending`.
-When this commit was made the run had judged these checks: lock, size,
-bench, structure, design, coverage, equiv, gatesim, mutants, power,
-placement, DRC (clean at the mended stacks), LVS, crossings, parasitics and
-corners pass, antenna is N/A; electrical, slack and rtl fail with their
-pending rows; the rest (macros, grid, routing, clocks, sdc, constrained,
-exceptions, ir, goals, faults, record, levels) was still running.
+The run's verdict is **SIGNOFF FAIL**: 22 checks pass (lock, size, bench,
+structure, design, coverage, equiv, gatesim, mutants, power, placement, DRC,
+LVS, crossings, parasitics, corners, grid, exceptions, constrained, macros,
+routing, goals), five are open on their pending rows (rtl, ir, slack,
+clocks, electrical), and two failed with no row: sdc (an SDC walk through a
+clock gate's tree meets a missing object on the routed database; now listed
+in `signoff/pending`, cause not yet found) and record (its pending row was
+stale: the run wrote the first `runs/signoff.csv`; the row is removed).
+antenna, frozen, rebuilt, levels and faults are N/A. The run took 7,145 s on
+ten cores.
 
 The timing ECO (`flow/eco_shift.tcl`, `flow/eco.tcl`) now sees the same
 timing as the sign-off and repaired setup (-44.4 ps to +1.7 ps) and hold
@@ -84,7 +88,7 @@ says otherwise. Setup is at SS (0.63 V, 100 C), hold at FF, with the SDC's
 | PLL keep-out and reserved M7 tracks | empty | empty on r07's routed database; trunk routed on M4 and M5 | closed |
 | Global routing overflow | none | none (r06; 19.9% of resources) | closed |
 | Detailed routing, DRC, LVS, antennas | clean | r07: 0 router markers; r08 (grid mended): `signoff` drc passes on 206 of 1,026 windows, antenna N/A (the kit has no antenna rules), LVS passes (metal and vias traced to every pin; the kit has no device deck) | closed |
-| Static IR drop per net | 2% | not judged yet by the running sign-off at this commit | open |
+| Static IR drop per net | 2% | r08: VDD 63.8% (447 mV) and VSS 86.8% (608 mV) at memory supply pins, 101 mV at the worst standard cell, 16.1 mV average on VDD; VDDPLL 2.80%, VSSPLL 2.78% | open |
 | Hand-off views (GDS, LEF, Liberty) | built | GDS of r08 (routed, grid mended, no timing ECO), DEF, netlist, SPEF; no block LEF or Liberty | open |
 
 The size miss has a cause that the area work did not remove: the detector holds
@@ -195,3 +199,5 @@ test command, the RTL view of the reset check, `make place`,
 - `doc/design_review.rst`: review findings and the runs that cover them.
 - `doc/integration.rst`: notes for chip integration.
 - `runs/`: the run table and the record of each run.
+- `runs/signoff.csv`: the figures of run r08's whole sign-off, written by
+  `signoff run signoff/pinedale_csi.toml --record` (not edited by hand).
