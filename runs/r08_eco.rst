@@ -223,9 +223,12 @@ and ``9_final.gds`` took 7,145 s:
   straps do not carry the core's current either; DR-13 fails.
 - rtl: 10,585 registers and 1,285 macro inputs, as in r07 (section 6).
 - sdc: ``object 'NULL' not found`` at ``constraints/func.sdc:132``, in the
-  walk through the clock gates' trees of lines 147 and 153. The same walk in a
-  plain session on ``9_final.odb`` finds a net on every pin, so the cause is
-  not yet known. It had no pending row.
+  walk through the clock gates' trees of lines 147 and 153. Traced after the
+  run: the walk reaches ``clkload359``, a dummy load buffer that the tree
+  builder hung on the configuration gate's tree, whose output has no net.
+  The placed database has no such cell, so ``--early`` passed. The walk must
+  skip a pin without a net; an SDC change reruns the flow from global
+  routing. It had no pending row.
 - record: the pending row said no run had written ``runs/signoff.csv``; this
   run wrote it (18 figures), so nothing failed under the row and the check
   failed on the stale row. The row is removed.

@@ -37,9 +37,9 @@ The run's verdict is **SIGNOFF FAIL**: 22 checks pass (lock, size, bench,
 structure, design, coverage, equiv, gatesim, mutants, power, placement, DRC,
 LVS, crossings, parasitics, corners, grid, exceptions, constrained, macros,
 routing, goals), five are open on their pending rows (rtl, ir, slack,
-clocks, electrical), and two failed with no row: sdc (an SDC walk through a
-clock gate's tree meets a missing object on the routed database; now listed
-in `signoff/pending`, cause not yet found) and record (its pending row was
+clocks, electrical), and two failed with no row: sdc (the SDC's walk through the
+clock gates' trees reaches a dummy load buffer of the clock tree whose output
+has no net; now listed in `signoff/pending`) and record (its pending row was
 stale: the run wrote the first `runs/signoff.csv`; the row is removed).
 antenna, frozen, rebuilt, levels and faults are N/A. The run took 7,145 s on
 ten cores.
