@@ -29,7 +29,7 @@ straps in olive.
 
 The design is **not signed off**. The RTL is frozen at commit c68834b and the
 die outline is fixed at 367.200 x 263.520 um. Run r08 (flow of commit
-0dcc5dc, `runs/r08_eco.rst`) is the signed-off candidate: run r07's routed
+0dcc5dc, `runs/r08_eco.rst`) is the candidate for sign-off: run r07's routed
 database (0 router markers) with the power grid's via-stack shapes mended,
 then fill, the GDS and a whole `signoff run`, whose verdict and figures are
 in the table below and in `signoff/pending`.
