@@ -327,11 +327,16 @@ proc m8_via {width} {
 }
 
 # ------------------------------------------------------------------
-# M9 widening
+# M9 side straps
 # ------------------------------------------------------------------
-# Each core M9 strap is widened by M9_WIDEN on both sides where the
-# other net's M9 lies far enough away. The stacks stay under the strap
-# as pdngen drew it, so the lower layers lose no more tracks.
+# Each core M9 strap gets a side strap on either hand, M9_SIDE_SPACE
+# away and at most M9_SIDE_WIDTH wide, where no other M9 shape of either
+# net (with the same spacing) lies beside it over the strap's length.
+# The kit's deck allows M9 at most 2 um wide (M9.W.5) and wants 1 um
+# between M9 edges longer than 1 um (M9.S.8), so the side straps stay
+# separate shapes: run r09 widened the straps to 6.4 um in one shape and
+# let widenings of the two nets overlap. The side straps join their
+# strap through the M8 straps that cross both.
 set m9_shapes {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -345,9 +350,42 @@ foreach net [$block getNets] {
     }
   }
 }
-set widen      [expr {round($::env(M9_WIDEN) * $dbu)}]
+set side_width [expr {round($::env(M9_SIDE_WIDTH) * $dbu)}]
+set side_space [expr {round($::env(M9_SIDE_SPACE) * $dbu)}]
+set side_min   [expr {round(0.8 * $dbu)}]
+if {$side_width > round(2.0 * $dbu)} {
+  error "pdn: M9_SIDE_WIDTH is over M9's 2 um maximum width"
+}
 set core_strap [expr {round($width * $dbu)}]
 set pieces     [dict create VDD {} VSS {}]
+set obstacles  $m9_shapes
+
+# Free parts of [x0, x1] beside the shapes that overlap [y0, y1] in y,
+# each shape widened by the spacing; the strap itself is left out
+proc free_x {x0 x1 y0 y1 shapes skip} {
+  set spans [list [list $x0 $x1]]
+  foreach shape $shapes {
+    lassign $shape name ox0 oy0 ox1 oy1
+    if {$oy1 <= $y0 || $oy0 >= $y1 || [list $ox0 $oy0 $ox1 $oy1] == $skip} {
+      continue
+    }
+    set ax0 [expr {$ox0 - $::side_space}]
+    set ax1 [expr {$ox1 + $::side_space}]
+    set next {}
+    foreach span $spans {
+      lassign $span sx0 sx1
+      if {$ax1 <= $sx0 || $ax0 >= $sx1} {
+        lappend next $span
+        continue
+      }
+      if {$ax0 > $sx0} { lappend next [list $sx0 $ax0] }
+      if {$ax1 < $sx1} { lappend next [list $ax1 $sx1] }
+    }
+    set spans $next
+  }
+  return $spans
+}
+
 foreach shape $m9_shapes {
   lassign $shape net_name x0 y0 x1 y1
   if {$net_name ni {VDD VSS} || $x1 - $x0 != $core_strap} {
@@ -355,28 +393,25 @@ foreach shape $m9_shapes {
   }
   foreach side {left right} {
     if {$side == "left"} {
-      set px0 [expr {$x0 - $widen}]
-      set px1 $x0
+      set cx0 [expr {$x0 - $side_space - $side_width}]
+      set cx1 [expr {$x0 - $side_space}]
     } else {
-      set px0 $x1
-      set px1 [expr {$x1 + $widen}]
+      set cx0 [expr {$x1 + $side_space}]
+      set cx1 [expr {$x1 + $side_space + $side_width}]
     }
-    foreach other $m9_shapes {
-      lassign $other other_net ox0 oy0 ox1 oy1
-      if {$other_net == $net_name || $oy1 <= $y0 || $oy0 >= $y1} {
-        continue
-      }
-      if {$side == "left" && $ox1 + $m9_space > $px0 && $ox0 < $x0} {
-        set px0 [expr {$ox1 + $m9_space}]
-      }
-      if {$side == "right" && $ox0 - $m9_space < $px1 && $ox1 > $x1} {
-        set px1 [expr {$ox0 - $m9_space}]
+    set cx0 [expr {max($cx0, [$core xMin])}]
+    set cx1 [expr {min($cx1, [$core xMax])}]
+    set best {}
+    foreach span [free_x $cx0 $cx1 $y0 $y1 $obstacles [list $x0 $y0 $x1 $y1]] {
+      lassign $span sx0 sx1
+      if {$sx1 - $sx0 >= $side_min && ($best == {} || $sx1 - $sx0 > [lindex $best 1] - [lindex $best 0])} {
+        set best $span
       }
     }
-    set px0 [expr {max($px0, [$core xMin])}]
-    set px1 [expr {min($px1, [$core xMax])}]
-    if {$px1 - $px0 >= round(0.4 * $dbu)} {
+    if {$best != {}} {
+      lassign $best px0 px1
       dict lappend pieces $net_name [list $px0 $y0 $px1 $y1]
+      lappend obstacles [list $net_name $px0 $y0 $px1 $y1]
     }
   }
 }
@@ -519,10 +554,63 @@ foreach memory $memories {
 # ------------------------------------------------------------------
 # Shapes and M8-M9 vias
 # ------------------------------------------------------------------
-# An M8 strap meets a pdngen M9 strap at a stack, whose M8-M9 cuts join
-# them; it gets a via of its own only where that stack is missing. Each
-# M9 widening gets a via at every M8 strap that it crosses, set in from
-# the strap's side so that its cuts keep their spacing from the stack's.
+# Every crossing of an M8 strap with an M9 shape of its net gets one
+# via array at the kit's V8 pitch, set in from the M9 shape's sides,
+# unless a V8 cut already stands within the crossing or within
+# V8_CLEAR of it (a stack of the core or memory grid). Run r09 placed
+# arrays beside stacks that stood off the strap's centre line and over
+# overlapping widenings, and broke V8's width and spacing rules.
+set v8         [$tech findLayer V8]
+set v8_clear   [expr {round(0.1 * $dbu)}]
+set bucket     [expr {round(1.0 * $dbu)}]
+set v8_cuts    [dict create]
+proc add_v8_cut {x0 y0 x1 y1} {
+  for {set b [expr {$x0 / $::bucket}]} {$b <= $x1 / $::bucket} {incr b} {
+    dict lappend ::v8_cuts $b [list $x0 $y0 $x1 $y1]
+  }
+}
+proc v8_near {x0 y0 x1 y1} {
+  set x0 [expr {$x0 - $::v8_clear}]
+  set y0 [expr {$y0 - $::v8_clear}]
+  set x1 [expr {$x1 + $::v8_clear}]
+  set y1 [expr {$y1 + $::v8_clear}]
+  for {set b [expr {$x0 / $::bucket}]} {$b <= $x1 / $::bucket} {incr b} {
+    if {![dict exists $::v8_cuts $b]} {
+      continue
+    }
+    foreach cut [dict get $::v8_cuts $b] {
+      lassign $cut cx0 cy0 cx1 cy1
+      if {$cx1 > $x0 && $cx0 < $x1 && $cy1 > $y0 && $cy0 < $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via == "NULL"} {
+        set via [$box getBlockVia]
+      }
+      lassign [$box getViaXY] vx vy
+      foreach shape [$via getBoxes] {
+        if {[$shape getTechLayer] == $v8} {
+          add_v8_cut [expr {$vx + [$shape xMin]}] [expr {$vy + [$shape yMin]}] \
+            [expr {$vx + [$shape xMax]}] [expr {$vy + [$shape yMax]}]
+        }
+      }
+    }
+  }
+}
+
 set m8_straps 0
 set m8_vias   0
 set m9_pieces 0
@@ -530,16 +618,10 @@ set inset     [expr {round(0.1 * $dbu)}]
 foreach net_name {VDD VSS} {
   set net    [$block findNet $net_name]
   set straps {}
-  set landed [dict create]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        if {[on_layer $box $m9] && [on_layer $box $m8]} {
-          lassign [$box getViaXY] x y
-          dict lappend landed $x $y
-        }
-      } elseif {[$box getTechLayer] == $m9} {
-        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]
+      if {![$box isVia] && [$box getTechLayer] == $m9} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
@@ -547,7 +629,7 @@ foreach net_name {VDD VSS} {
   set swire [odb::dbSWire_create $net ROUTED]
   foreach piece [dict get $pieces $net_name] {
     odb::dbSBox_create $swire $m9 {*}$piece STRIPE
-    lappend straps [list {*}$piece 1]
+    lappend straps $piece
     incr m9_pieces
   }
   foreach line [dict get $m8_lines $net_name] {
@@ -557,32 +639,27 @@ foreach net_name {VDD VSS} {
     odb::dbSBox_create $swire $m8 $x0 $y0 $x1 $y1 STRIPE
     incr m8_straps
     foreach strap $straps {
-      lassign $strap sx0 sy0 sx1 sy1 widening
-      set x [expr {($sx0 + $sx1) / 2}]
+      lassign $strap sx0 sy0 sx1 sy1
       if {$sx0 < $x0 || $sx1 > $x1 || $sy0 > $y0 || $sy1 < $y1} {
         continue
       }
-      if {$widening} {
-        set via [m8_via [expr {$sx1 - $sx0 - 2 * $inset}]]
-      } else {
-        set near 0
-        if {[dict exists $landed $x]} {
-          foreach cut_y [dict get $landed $x] {
-            if {abs($cut_y - $y) <= 2 * $m8_half} {
-              set near 1
-            }
-          }
-        }
-        if {$near} {
-          continue
-        }
-        set via [m8_via [expr {$sx1 - $sx0}]]
+      if {[v8_near $sx0 $y0 $sx1 $y1]} {
+        continue
       }
+      set via [m8_via [expr {$sx1 - $sx0 - 2 * $inset}]]
+      set x [expr {($sx0 + $sx1) / 2}]
       odb::dbSBox_create $swire $via $x $y STRIPE
+      foreach shape [$via getBoxes] {
+        if {[$shape getTechLayer] == $v8} {
+          add_v8_cut [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+            [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]
+        }
+      }
       incr m8_vias
     }
   }
 }
+
 
 # The PLL supply pair gets a block pin on one M9 strap each, where its
 # bump lands.
@@ -637,7 +714,7 @@ puts $report [format "%-24s %d" m6_bridges $bridges]
 puts $report [format "%-24s %d" m8_straps $m8_straps]
 puts $report [format "%-24s %d" m8_memory_crossings $through]
 puts $report [format "%-24s %d" m8_strap_vias $m8_vias]
-puts $report [format "%-24s %d" m9_widenings $m9_pieces]
+puts $report [format "%-24s %d" m9_side_straps $m9_pieces]
 puts $report [format "%-24s %d" m5_m6_vias_cut $vias_cut]
 puts $report [format "%-24s %d" m8_stack_covers $m8_covers]
 puts $report [format "%-24s %d" m6_pads_split $m6_strips]

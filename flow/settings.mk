@@ -113,8 +113,11 @@ STACK_COLUMNS      = 4
 M8_STRAP_WIDTH     = 0.40
 M8_STRAP_ROWS      = 6
 MEMORY_M8_PINS     = 4
-# M9 added on each side of a core strap, above its stacks
-M9_WIDEN           = 2.4
+# M9 side straps beside each core strap: at most 2 um wide (M9.W.5) and
+# 1 um from any other M9 (M9.S.8), so that the two nets' side straps
+# share the 5.9 um between neighbouring straps
+M9_SIDE_WIDTH      = 1.44
+M9_SIDE_SPACE      = 1.0
 # PLL straps: M9 at PLL_STRAP_PITCH, M8 at PLL_M8_PITCH, each net
 PLL_STRAP_WIDTH    = 1.6
 PLL_STRAP_PITCH    = 5.376
@@ -163,6 +166,16 @@ UPPER_CLOCK_NETS   = core_clk_trunk_* core_clk_tap clk_core_?_net clk_core_?_?_n
 SETUP_REPAIR       = 1
 HOLD_REPAIR        = 1
 HOLD_MARGIN_PS     = 10
+# Hold margin of the scan inputs that scan_in ports feed (flow/scan_hold.tcl)
+SCAN_IN_HOLD_MARGIN_PS = 120
+# Clock uncertainty at the memories' clock pins in the flow's repair
+# (flow/common.tcl, memory_margins), the SDC's own included
+MEMORY_SETUP_UNCERTAINTY_PS = 80
+MEMORY_HOLD_UNCERTAINTY_PS  = 40
+# Margins of repair_design on the Liberty slew and capacitance limits, in
+# percent: run r09 ended with 186 pins over 320 ps at SS after routing
+SLEW_MARGIN        = 20
+CAP_MARGIN         = 10
 SCAN_HOLD_CELLS    = HB4xp67_ASAP7_75t_R 34 HB1xp67_ASAP7_75t_R 12
 SETUP_REPAIR_TNS   = 10
 # Share of setup-violating endpoints that the ECO's repair works on, in
