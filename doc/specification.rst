@@ -397,8 +397,14 @@ Standard-cell rails are on M1 and M2. The core's straps run on M9
 meets every M9 strap of its net in a via stack of at most four cuts on
 each via layer, with its M7 cuts on the free tracks between the reserved
 ones. The M9 straps are 1.6 um wide at a pitch of 14.976 um per net, and
-are widened above their stacks to 6.4 um wherever the other net's M9
-allows it.
+each have a side strap on either hand, 1.44 um wide and 1.0 um away,
+wherever no other M9 shape lies within 1.0 um of it over the strap's
+length. The kit's deck allows M9 at most 2 um wide (M9.W.5) and asks
+1 um between M9 edges longer than 1 um (M9.S.8), so the 5.888 um between
+neighbouring VDD and VSS straps holds one side strap of each net with
+three spacings. A side strap joins its strap through the M8 straps that
+cross both, with a V8 array at the kit's cut pitch at every crossing
+that no stack's V8 cut already occupies.
 
 The M8 straps are 0.40 um wide. Over the rows each lies on a rail of its
 own net, one strap per net every six rows, so that it meets that rail's
@@ -472,17 +478,29 @@ same ratio.
 ======================= ==================================================== =========
 Part                    Basis                                                Drop (mV)
 ======================= ==================================================== =========
-Bump and M9             6.4 um straps, feed points under each 16 um pad      2.1
+Bump and M9             4.48 um of M9 per net and strap (1.6 um strap and
+                        two 1.44 um side straps), feed points under each
+                        16 um pad; 2.1 mV at 6.4 um scaled by 6.4/4.48       3.0
 M8 straps               0.40 um straps every 1.62 um per net                 3.2
 Via stacks              10.4 uA a stack (one rail over 14.976 um), 29 ohm    0.3
 Rails                   0.70 uA/um on M1 and M2 together (28 ohm/um) between
                         stacks 14.976 um apart                               0.6
+Tree buffer             50 uA of one clock tree buffer (35 uW at TT) on the
+                        rails, standing midway between a VDD and a VSS
+                        strap: 3.75 um and 11.25 um to its net's stacks      3.9
 Memory pins             59 uA into a 64x256 pin up to 15 um from its
                         stack on M4 (5.1 ohm/um), and a 15 ohm stack         5.0
-Worst path, memory      bump, M9, M8, memory pins                            10.3
-Worst path, cell        bump, M9, M8, stacks, rails                          6.2
-Margin                  to the limit of 14 mV                                3.7
+Worst path, memory      bump, M9, M8, memory pins                            11.2
+Worst path, cell        bump, M9, M8, stacks, rails, tree buffer             11.0
+Margin                  to the limit of 14 mV                                2.8
 ======================= ==================================================== =========
+
+Run r09 showed the tree buffer's share, which the first budget left out:
+its worst drop on both nets (14.6 mV on VDD, 14.2 mV on VSS) lay at a
+level-4 tree buffer that stood under a strap of the other net, 7.5 um
+from its own net's stacks on either side (5.3 mV from the buffer alone),
+while the median cell read 0.6 mV. The flow now puts every tree buffer
+midway between two straps (flow/cts.tcl).
 
 Sign-off reads M8 and M9 at 0.40 ohm/sq, which adds up to a fifth to the
 mesh shares (about 1 mV). The PLL's own pair carries 7.1 mA from one bump
@@ -533,7 +551,11 @@ all        test_clk     4.0 ns        (shift)
 
 The planned size is 146,400 cells, the synthesis of the frozen RTL with one
 rotation unit: 146,399 cells and 28,948 flops at commit d70117f (146,382
-before synthesis kept the register names). The first estimate of about 50,000
+before synthesis kept the register names). Since run r10 synthesis keeps every
+register of the RTL as a flop of its own, so that sign-off's rtl check finds a
+partner for each (flow/synth.tcl): 147,162 cells and 29,349 flops, 0.5% over
+the plan, from registers that synthesis had merged (each unit's local reset
+stage) or removed as unread. The first estimate of about 50,000
 cells was 2.9 times too low. The first synthesis gave 160,676 cells with two
 rotation units, of which the detector took 57,869, the rank engine 34,714
 (26,890 with one unit), the TRS estimator 25,703 and the despreader 18,817, so

@@ -43,6 +43,14 @@ foreach module $::env(KEEP_MODULES) {
 # ------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------
+# Every register of the RTL stays a flop of its own. Without keep,
+# opt_merge joins registers with equal inputs (each unit's local reset
+# stage rst_q samples the same reset) and opt_clean drops unread ones;
+# sign-off's rtl check then found 570 RTL registers without a partner
+# and, through them, 14,759 registers whose next states it could not
+# match (run r09).
+yosys proc
+setattr -set keep 1 t:\$dff t:\$adff t:\$sdff t:\$dffe t:\$adffe t:\$sdffe t:\$sdffce t:\$dffsr t:\$dffsre t:\$aldff t:\$aldffe
 synth -top $top -flatten -booth -noabc -extra-map $::env(ADDER_MAP)
 
 # Plain opt, not opt -purge: only without purge does opt_clean keep the
