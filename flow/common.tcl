@@ -76,3 +76,23 @@ proc hold_scan_enable_at_flops {} {
   unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
 }
+
+# Flow-only margins at the memories' clock pins. Run r09's misses after
+# routing lay at memory inputs: setup -57 ps at SS at the TRS memories'
+# write data, whose long wires read 55 ps better at global routing than
+# extracted, and hold -17.9 ps at FF. A clock uncertainty set on a pin
+# takes the place of the clock's for the checks at that pin, so these
+# values include the SDC's own 40 ps (setup) and 10 ps (hold). Sign-off
+# reads the SDC alone.
+proc memory_margins {} {
+  set memories [get_cells -quiet -filter "ref_name =~ fakeram*" *]
+  if {[llength $memories] == 0} {
+    error "memory_margins: no memory in the design"
+  }
+  set pins [get_pins -of_objects $memories -filter "is_clock"]
+  if {[llength $pins] != [llength $memories]} {
+    error "memory_margins: [llength $pins] clock pins on [llength $memories] memories"
+  }
+  set_clock_uncertainty -setup $::env(MEMORY_SETUP_UNCERTAINTY_PS) $pins
+  set_clock_uncertainty -hold $::env(MEMORY_HOLD_UNCERTAINTY_PS) $pins
+}

@@ -343,6 +343,51 @@ proc split_parts {points ways} {
   return $filled
 }
 
+# A tree buffer drives tens of fF at the clock's full rate, and its
+# supply current runs along the M1 and M2 rails to the nearest stacks
+# under the M9 straps of its net. Run r09's worst static drop on both
+# nets lay at a level-4 buffer standing under a strap of the other net,
+# 7.5 um from its own net's stacks on either side. Each tree buffer now
+# stands midway between a VDD strap and a VSS strap, where the larger
+# of its two rail paths is shortest.
+proc quiet_columns {} {
+  set width [expr {round($::env(STRAP_WIDTH) * $::dbu)}]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$::block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] == "M9" && [$box getDX] == $width} {
+          lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] $net_name]
+        }
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 -unique $straps]
+  set columns {}
+  foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+    if {[lindex $left 1] != [lindex $right 1]} {
+      lappend columns [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
+    }
+  }
+  if {[llength $columns] == 0} {
+    error "cts: no pair of VDD and VSS straps on M9"
+  }
+  return $columns
+}
+set quiet_columns [quiet_columns]
+
+# The column nearest x, less half the cell's width so that the cell's
+# centre stands on it
+proc quiet_x {x cell} {
+  set best [lindex $::quiet_columns 0]
+  foreach column $::quiet_columns {
+    if {abs($column - $x) < abs($best - $x)} {
+      set best $column
+    }
+  }
+  return [expr {$best - [[find_master $cell] getWidth] / 2}]
+}
+
 proc tree_level {parent_net points levels prefix} {
   if {[llength $levels] == 0} {
     move_sinks $points $parent_net
@@ -352,6 +397,7 @@ proc tree_level {parent_net points levels prefix} {
   set index 0
   foreach part [split_parts $points $ways] {
     lassign [group_centre $part] x y
+    set x [quiet_x $x $cell]
     set name ${prefix}_$index
     set buffer [new_inst $cell clk_${name} $x $y]
     set net [odb::dbNet_create $::block clk_${name}_net]

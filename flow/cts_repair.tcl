@@ -15,6 +15,7 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 free_scan_enable
+memory_margins
 estimate_parasitics -placement
 stage_report 6_1_tree
 
@@ -32,7 +33,7 @@ set_dont_use $::env(DONT_USE)
 buffer_ports_without_buffer $::env(PORT_BUFFER_CELL) $::env(PORT_BUFFER_SKIP)
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 if {$::env(SETUP_REPAIR)} {
   repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_utilization 70
 }

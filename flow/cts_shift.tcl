@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/test_clock_balance.tcl
+source $::env(FLOW_DIR)/scan_hold.tcl
 load_stage_corners $::env(BUILD_DIR)/6_1_tree.odb
 set_kit_rc
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -25,6 +26,8 @@ balance_test_clock $::env(CORE_CLOCK_MUX) $::env(APB_CLOCK_MUX) $::env(TEST_CLOC
 estimate_parasitics -placement
 if {$::env(HOLD_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 70
+  estimate_parasitics -placement
+  fix_scan_hold {*}$::env(SCAN_HOLD_CELLS) $::env(SCAN_IN_HOLD_MARGIN_PS) [scan_in_pins $::env(SCAN_IN)]
 }
 detailed_placement
 check_placement

@@ -10,6 +10,7 @@ set_dont_use $::env(DONT_USE)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 free_scan_enable
+memory_margins
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -28,7 +29,7 @@ global_route \
 # Repair on routed estimates
 # ------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 if {$::env(SETUP_REPAIR)} {
   repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_utilization 70
 }

@@ -9,7 +9,7 @@
 # the general repair, and costs nothing in either mode's setup: the
 # shift path has the test clock's period, and the functional mode
 # holds scan_en low.
-proc fix_scan_hold {cell cell_delay_ps small_cell small_delay_ps margin_ps} {
+proc fix_scan_hold {cell cell_delay_ps small_cell small_delay_ps margin_ps {pins ""}} {
   set block [ord::get_db_block]
   set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
   foreach name [list $cell $small_cell] {
@@ -18,7 +18,10 @@ proc fix_scan_hold {cell cell_delay_ps small_cell small_delay_ps margin_ps} {
     }
   }
   set misses {}
-  foreach pin [get_pins -hierarchical */SI] {
+  if {$pins == ""} {
+    set pins [get_pins -hierarchical */SI]
+  }
+  foreach pin $pins {
     set slack [get_property $pin slack_min]
     if {$slack == "INF" || $slack == ""} {
       continue
@@ -49,4 +52,24 @@ proc fix_scan_hold {cell cell_delay_ps small_cell small_delay_ps margin_ps} {
     }
   }
   puts "scan_hold: [llength $misses] scan inputs below $margin_ps ps, $inserted hold cells inserted"
+}
+
+# The scan inputs of the flops that scan_in ports feed. Their hold
+# check counts from the test clock's mean arrival (the shift SDC's input
+# delay), so a first flop on a tree that arrives late after extraction
+# misses hold by the difference: run r09 missed by 72 ps at SS at every
+# chain that starts on the APB tree. These pins cost nothing in setup
+# (4 ns of input delay in a 10 ns shift cycle), so they take a wider
+# margin.
+proc scan_in_pins {ports} {
+  set pins {}
+  foreach pin [get_pins -quiet [get_fanout -from [get_ports $ports] -endpoints_only -flat]] {
+    if {[get_property $pin lib_pin_name] == "SI"} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "scan_hold: no scan input found behind $ports"
+  }
+  return $pins
 }
