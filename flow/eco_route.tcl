@@ -38,6 +38,36 @@ proc cell_rows {block} {
   return $rows
 }
 
+# ECO_ROUTE = all removes the wires of every signal net and keeps every
+# net's guides, so the router draws the whole block again along the
+# global route. Runs r08 and r09 routed only the changed nets beside
+# the old wires and stalled at over a million markers, which this mode
+# avoids at the cost of a full detailed routing.
+if {$::env(ECO_ROUTE) == "all"} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "eco_route: [$net getName] has pins and no guides"
+    }
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "eco_route: wires of all $removed routed nets removed, guides kept"
+  detailed_route \
+    -output_drc $::env(REPORT_DIR)/8_eco_drc.rpt \
+    -droute_end_iter $::env(DRT_END_ITERATION) \
+    -drc_report_iter_step 8 \
+    -verbose 1
+  check_antennas
+  write_db $::env(BUILD_DIR)/8_eco.odb
+  exit
+}
+
 set span [expr {round($::env(NEIGHBOUR_SPAN) * [$block getDbUnitsPerMicron])}]
 set rows [cell_rows $block]
 set changed {}

@@ -185,6 +185,9 @@ ECO_SETUP_TNS      = 100
 # Cells this close to a changed cell, in um along its row, have their
 # nets routed again by the ECO
 NEIGHBOUR_SPAN     = 1.0
+# ECO routing: all (every signal net again along its guides) or changed
+# (the changed nets and their neighbours beside the old wires)
+ECO_ROUTE          = all
 
 # ------------------------------------------------------------------
 # Routing

@@ -36,6 +36,9 @@ r09   c9b8c8f placement    -31.2     -0.072     +33.7      n/a      n/a      25,
 r09   c9b8c8f clock tree   -3.8      -0.004     +9.3       n/a      n/a      26,999     r09_rebuild.rst
 r09   c9b8c8f global route -2.3      -0.002     -17.6      0        n/a      27,052     r09_rebuild.rst
 r09   c9b8c8f final        -57.1     -0.153     -16.8      n/a      0        27,052     r09_rebuild.rst
+r10   b5c11a7 placement    -7.6      -0.118     +32.5      n/a      n/a      25,596     r10_closure.rst
+r10   b5c11a7 clock tree   -13.0     -0.013     -5.4       n/a      n/a      27,487     r10_closure.rst
+r10   b5c11a7 global route 0.0       0          -12.1      0        n/a      27,528     r10_closure.rst
 ===== ======= ============ ========= ========== ========== ======== ======== ========== ========================
 
 Area is the synthesized standard-cell area up to r03 and the placed cell area
