@@ -134,16 +134,13 @@ set_false_path -hold -from [get_clocks core_clk] -to $status_capture
 
 
 # The lockup latches drive only the scan inputs where a chain passes
-# from the APB tree to the core tree. Functional mode never selects a
-# scan input, but the scan flops' checks at SI carry no scan_en
-# condition, so these paths cross from apb_clk to core_clk here and are
-# bounded like the other crossings, with no hold check: the latch's
-# output reaches nothing but SI, which scan_en low leaves unread (run
-# r10 read -101 ps at SS on these 11 paths). They are timed in shift
-# mode, on test_clk alone. The latches exist once the chains are
-# stitched.
+# from the APB tree to the core tree, and functional mode never selects
+# a scan input. The scan flops' checks at SI carry no scan_en condition,
+# so without an exception these paths are timed from apb_clk to core_clk
+# (run r10: -101 ps hold at SS on 11 paths), and a maximum delay from
+# the latches matched no path in sign-off. They are timed in shift mode,
+# on test_clk alone. The latches exist once the chains are stitched.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups] > 0} {
-  set_max_delay -ignore_clock_latency $crossing_delay -from $lockups
-  set_false_path -hold -from $lockups
+  set_false_path -from $lockups
 }

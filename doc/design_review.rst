@@ -93,23 +93,23 @@ of writing, and section 2 gives the runs.
 ===== ======== ==================================== ====================================== ============================== ==========
 ID    Severity Failing case                         Fix                                    Covered by                     Status
 ===== ======== ==================================== ====================================== ============================== ==========
-DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  363 ps (r09)
+DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  378 ps (r10)
                reads 411 ps at SS against a budget  the tap net's 167 um and slew get a    routed, extracted layout
                of 335 ps; even all-M6 wiring reads  row of their own; M7 at 12.5 ohm/um,
                about 356 ps                         not half of M5
 DR-15 high     A 0.160 um M6 trunk cannot pass the  Trunk and upper levels keep double     ``check-layout`` trunk item    fails by
                grid's stack pads: 0.216 um between  spacing at M6's default width; the     (M6 width 0.160 um)            design
                the nets, 0.304 um needed            planned width stays an open item
-DR-16 med-high Skew 85 ps at SS: tap halves 17.5    Leaf loads and level wire lengths      ``check-clocks`` skew at SS    70 ps (r09)
+DR-16 med-high Skew 85 ps at SS: tap halves 17.5    Leaf loads and level wire lengths      ``check-clocks`` skew at SS    76 ps (r10)
                ps apart, level wires 9 to 65 um,    to balance; a one-register gate clone
                one-register clones 33 ps early      is the early end
 DR-17 high     Shift SDC held scan_en at the port,  The flow's shift timing and the clock  ``check-clocks`` in shift:     fixed in
                so the clock gates passed no rising  check hold it at the scan flops'       every register measured on     the flow
                edge and 80% of the registers were   select pins; resets held released      its rising edge
                untimed in the flow's shift repair   (specification, 4.3)
-DR-18 low-med  Shift balance holds at SS only: the  Lockup latch at each chain's crossing  ``check-clocks`` in shift at   77 ps FF,
-               RVT delay cells leave the APB tree   between the trees                      FF; ``check-scan``             90 ps SS
-               68 ps early at FF                                                                                          (r09)
+DR-18 low-med  Shift balance holds at SS only: the  Lockup latch at each chain's crossing  ``check-clocks`` in shift at   84 ps FF,
+               RVT delay cells leave the APB tree   between the trees                      FF; ``check-scan``             103 ps SS
+               68 ps early at FF                                                                                          (r10)
 DR-19 high     The two PLL bumps, centred on the    Bump sites on the chip's bump grid     ``ir`` with feed points at     open
                PLL's straps, are 16 um pads 3.1 um  with the PLL straps carried to them    buildable sites
                apart; the PLL budget of 6 mV has
@@ -126,8 +126,8 @@ DR-23 low      Specification and settings named     Specification follows the se
                different gate cells and spans       (ICGx5, 40 um, BUFx24)
 DR-24 low      11.8 of a rail stack's 29 ohm is one Stated in the budget                   reading                        open
                V5 cut
-DR-25 high     The widened M9 (6.4 um) breaks M9's  M9 widened in straps of at most 2 um;  ``signoff`` drc and lvs        fails
-               2 um maximum width; the new M8       the V8 arrays at the kit's cut                                        (r09)
+DR-25 high     The widened M9 (6.4 um) breaks M9's  M9 widened in straps of at most 2 um;  ``signoff`` drc and lvs        passes
+               2 um maximum width; the new M8       the V8 arrays at the kit's cut                                        (r10)
                straps' V8 arrays break V8 spacing   pitch; the M8 covers kept clear of
                and width; one VDD-VSS short on M8   the other net
 ===== ======== ==================================== ====================================== ============================== ==========
