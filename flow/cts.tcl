@@ -345,11 +345,10 @@ proc split_parts {points ways} {
 
 # A tree buffer drives tens of fF at the clock's full rate, and its
 # supply current runs along the M1 and M2 rails to the nearest stacks
-# under the M9 straps of its net. Run r09's worst static drop on both
-# nets lay at a level-4 buffer standing under a strap of the other net,
-# 7.5 um from its own net's stacks on either side. Each tree buffer now
-# stands midway between a VDD strap and a VSS strap, where the larger
-# of its two rail paths is shortest.
+# under the M9 straps of its net; run r09's worst static drop on both
+# nets lay at level-4 buffers. Each tree buffer stands midway between a
+# VDD strap and a VSS strap, where the larger of its two rail paths is
+# shortest.
 proc quiet_columns {} {
   set width [expr {round($::env(STRAP_WIDTH) * $::dbu)}]
   set straps {}

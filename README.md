@@ -13,76 +13,75 @@ its own PLL.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed and filled layout of run r09 (flow of commit
-c9b8c8f): the widened M9 straps in olive, the PLL in the southwest corner, the
-channel-store and TRS-store macros in rows along the north and south edges.
+The picture is the routed and filled layout of run r10 (flow of commit
+b5c11a7): the M9 straps with their side straps, the PLL in the southwest
+corner, the channel-store and TRS-store macros in rows along the north and
+south edges.
 
 ## Status
 
-The design is **not signed off**: r09's whole `signoff run` ends SIGNOFF FAIL
-with 18 checks passing, and release 1.0 has not been made. The RTL
-is frozen at commit c68834b and the die is 367.200 x 263.520 um. Run r09
-(`runs/r09_rebuild.rst`) rebuilt it from synthesis with the redesigned clock
-tree and power grid and routed it once, clean; its figures are below, and every
-miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**, and release 1.0 has not been made. Run r10
+(`runs/r10_closure.rst`) rebuilt the frozen RTL of commit c68834b from
+synthesis with the power grid redrawn and every register kept, and routed it
+once, clean. Its whole `signoff run --record` (constraints of commit b5c11a7)
+ended SIGNOFF FAIL with 20 checks passing. rtl, drc, lvs, routing and record
+failed only on their pending rows of run r09, with nothing failing under them,
+and those rows are removed; exceptions failed on a maximum delay from the scan
+lockup latches that matched no path, changed in commit e7a7e74 and not yet
+run again. The checks still open are ir, slack and electrical, listed below and
+in `signoff/pending` with their figures and causes. The die is 367.200 x
+263.520 um.
 
 ## Targets and results
 
-Figures are from run r09 (flow of commit c9b8c8f) on its routed, extracted
+Figures are from run r10 (flow of commit b5c11a7) on its routed, extracted
 layout unless a row says otherwise. Setup is at SS (0.63 V, 100 C), hold at
 FF, with the SDC's 5% derates and 40 ps setup and 10 ps hold uncertainty.
 
-| Target | Limit | r09 | State |
+| Target | Limit | r10 | State |
 |---|---|---|---|
-| Testbench, coverage, mutants (`signoff`) | all pass; 90%; 26 of 30 and 14 of 20 | pass; mutants 29 of 30 and 20 of 20 (64525a4) | closed |
-| Cell count | 146,400 planned (limit 150,000) | 146,399 synthesized, 28,948 flops | closed |
-| Register names (`signoff` rtl) | RTL names | 28,942 of 28,948 flops named after their RTL register | see sign-off |
-| Setup, func (`signoff` slack) | 0 | -57.1 ps SS, 6 of 62,813 endpoints, at the TRS memories' write data | open |
-| Hold, func and shift (`signoff` slack) | 0 | func -17.9 ps FF (73 endpoints at memory inputs); shift -71.7 ps SS (96 endpoints, scan_in ports to the first flops) | open |
-| RTL match (`signoff` rtl) | every register | 14,759 of 28,895 registers differ in random runs, cause not found; equiv with the synthesized netlist passes | open |
-| Insertion from the PLL pin, func | 350 ps at SS, TT, FF | 363.2 ps SS, 297.3 ps TT, 265.0 ps FF (r08: 539.3 ps SS) | open at SS |
-| Skew, func | 80 ps at SS, TT, FF | 69.5 ps SS, 62.1 ps TT, 59.5 ps FF (r08: 100.2 ps SS) | met |
-| Register clock-pin slew | 60 ps at TT | 49.8 ps | met |
-| Shift skew, all registers on test_clk | reported | 90.0 ps SS, 62.1 ps TT, 77.4 ps FF; 20 lockup latches | reported |
-| Reference route | under 25 ps, buffers only | 9.2 ps SS, two BUFx6f | met |
-| Clock trunk on M6 at 0.160 um | every trunk net | on M6 (76 um) and M7 (92 um) at the default 0.032 um | open: the grid's stacks leave 0.216 um (DR-15) |
-| Static IR drop (`signoff` ir) | 2% on each net | VDD 2.09%, VSS 2.02%, each at a BUFx24 of the clock tree; VDDPLL 0.76% (r08: 63.8%, 86.8%) | open on VDD and VSS |
-| Clock-pin slew, SDC (`signoff` clocks, sdc) | pass | pass | closed |
-| Global routing overflow | none | none, 17.7% of resources | closed |
-| Detailed routing | clean | 0 markers in five passes, 42 min, 26.6 GB peak | closed |
-| DRC, LVS, routing shorts (`signoff`) | no class beyond a stock block's; clean | M9.W.5 (47), V8.S.1-2 (418), V8.W.1 (632); VDD-VSS shorts on M8 (LVS) and M9 (routing) | open: grid (DR-25) |
-| Slew (`signoff` electrical) | 320 ps | 186 pins over at SS (worst 477.6 ps), 11 at TT | open |
-| Scan shift, four-state reset (project checks) | pass | 64 chains, 28,910 flops, 20 lockups: pass; reset: pass on RTL and netlist | closed |
-| Utilization | at most 70% | 55.9% | closed |
+| Testbench, coverage, mutants (`signoff`) | all pass; 90%; 26 of 30 and 14 of 20 | pass | closed |
+| Cell count | 146,400 planned (limit 150,000) | 147,162 synthesized, 29,349 flops: every RTL register kept (specification, section 9) | closed, 0.5% over the plan |
+| RTL match (`signoff` rtl) | every register | pass; 669 of 92,549 points rest on random cycles | closed |
+| Equivalence, gate simulation, crossings, structure (`signoff`) | pass | pass | closed |
+| Setup, func (`signoff` slack) | 0 | -0.2 ps SS, 1 of 63,629 endpoints (TRS memory write data) | open |
+| Hold, func (`signoff` slack) | 0 | -101 ps at SS, TT and FF on the 11 lockup latches' scan paths (no hold check from commit 000e6d2); -14.5 ps FF on 25 register paths | open |
+| Hold, shift (`signoff` slack) | 0 | -34.2 ps SS (47 endpoints), -19.0 ps FF (160), core to APB tree | open |
+| Insertion from the PLL pin, func | 350 ps at SS, TT, FF | 378.4 ps SS, 316.8 ps TT, 288.2 ps FF | open at SS |
+| Skew, func | 80 ps at SS, TT, FF | 76.3 ps SS, 72.1 ps TT, 73.7 ps FF | met |
+| Register clock-pin slew | 60 ps at TT | 55.8 ps | met |
+| Shift skew, all registers on test_clk | reported | 102.7 ps SS, 72.1 ps TT, 84.2 ps FF; 11 lockup latches | reported |
+| Reference route | under 25 ps, buffers only | 9.3 ps SS, two BUFx6f | met |
+| Clock trunk on M6 at 0.160 um | every trunk net | on M6 (104 um) and M7 (85 um) at the default 0.032 um | open: the grid's stacks leave 0.216 um (DR-15) |
+| Static IR drop (`signoff` ir) | 2% on each net | VDD 2.54%, VSS 2.82%, each at a level-4 clock tree buffer; VDDPLL and VSSPLL pass (r09: 2.09%, 2.02% with an M9 that broke the deck) | open |
+| DRC, LVS (`signoff`) | no class beyond a stock block's; clean | pass (206 of 1,026 windows for DRC) | closed |
+| Routing (`signoff`) | clean | pass | closed |
+| Global routing overflow | none | none, 18.1% of resources | closed |
+| Detailed routing | clean | 0 markers after eight passes, 64 min, 24.8 GB peak | closed |
+| Slew (`signoff` electrical) | 320 ps | 2 pins over at SS (355.6 ps and 329.7 ps, inverters driving apb_prdata ports) | open |
+| Scan shift, four-state reset (project checks) | pass | 64 chains, 29,311 flops, 11 lockups: pass; reset: pass | closed |
+| Utilization | at most 70% | 56.4% | closed |
 | SLVT share | at most 32% | 2.7% | closed |
 | Reserved M7 tracks, PLL keep-out | empty | empty | closed |
 | Hand-off views | built | `make views` tested on trial databases only | open |
 
-The insertion at SS is 13 ps over: the trunk and the four tree levels cost
-about 300 ps before the leaf drivers on the extracted layout, and the budget of
-specification section 6.2 assumed wide M6 wires that the grid does not leave
-room for. Setup misses at the TRS memories and the hold misses are for the
-timing ECO, which repaired both on a copy of the routed database but could not
-route its changes (`runs/r09_rebuild.rst`, section 6).
+The remaining timing and slew misses are for the timing ECO (`make eco`), which
+now routes the whole block again along its global route (ECO_ROUTE = all)
+instead of routing only the changed nets beside the old wires. On a copy of
+r10's routed database it added 2,865 cells and routed clean in 86 minutes
+(`runs/r10_closure.rst`, section 7); its timing is not yet signed off, so the
+figures above are those of the routed database without the ECO.
 
 Known weaknesses:
 - Mutant 8, the CORDIC normalization constant, survives: it changes no output
   for any input (`doc/verification.rst`, section 6).
-- The shift-mode tree balance is set on estimates at the clock stage: on the
-  extracted layout the APB tree arrives 45 ps late at SS.
-- Shift hold took 13,648 buffers at the clock stage, mostly on chain links
-  between a gate clone and a leaf buffer beside it.
-- Sign-off's DRC, LVS and routing checks fail in the new grid: the M9 straps
-  widened to 6.4 um break M9's 2 um maximum width, the new M8 straps' V8 arrays
-  break the V8 rules, and VDD-VSS shorts lie on M8 at a memory stack and on M9
-  (DR-25). The
-  grid must be drawn again before the next route.
+- The shift-mode tree balance is set on estimates at the clock stage, and the
+  APB tree arrives late after extraction (102.7 ps of shift skew at SS).
+- Placing the tree buffers midway between straps for the drop added about
+  15 ps of insertion at SS against run r09.
 - The two PLL supply bumps overlap where the flow places them (DR-19), and the
   stacks' M7 islands are under the kit's minimum area (DR-21).
-- The timing ECO's routing on the routed database reaches 1.2 million markers
-  at 20% of its first pass, as in run r08; the cause is not found.
-- `make ir` (OpenROAD's analysis) read 0.57 to 0.61 of sign-off's figures on
-  the old grid's memories and is not yet calibrated on the new grid.
+- Sign-off's DRC samples 206 of the die's 1,026 windows in each run.
 
 ## Use
 
