@@ -142,7 +142,7 @@ The chip may route one M7 wire of the default width along each reserved track,
 over the full height of the block. Nothing of the block is drawn on a reserved
 track, and its wires on the neighbouring tracks keep the M7 spacing to it.
 ``check-layout`` checks the reserved tracks on the routed wires (Verification
-Plan, section 5), and run r09 passes that item (README, Targets and results).
+Plan, section 5), and run r10 passes that item (README, Targets and results).
 
 The LEF abstract leaves each reserved track open over the full height of the
 die. The opening reaches the near edge of the wire on each neighbouring track,
@@ -217,17 +217,17 @@ The measured drop of each net is given below.
 ====== ====== ============================== ============
 Net    Limit  Sign-off ``ir``                State
 ====== ====== ============================== ============
-VDD    2%     2.09%, 14.6 mV (run r09)       over
-VSS    2%     2.02%, 14.2 mV (run r09)       over
-VDDPLL 2%     0.76% (run r09)                met
-VSSPLL 2%     not recorded
+VDD    2%     2.54%, 17.8 mV (run r10)       over
+VSS    2%     2.82%, 19.8 mV (run r10)       over
+VDDPLL 2%     0.76%, 5.3 mV (run r10)        met
+VSSPLL 2%     0.80%, 5.6 mV (run r10)        met
 ====== ====== ============================== ============
 
-In run r09 both misses lie at a BUFx24 of the fourth level of the clock tree,
-whose own switching current on the M1 and M2 rails makes the drop (Run r09
-record, section 7). Run r09 was built on an earlier grid, with M9 widened to
-6.4 um, and the grid of the Specification, section 7, replaces it (Plan Review,
-DR-25).
+In run r10 both misses lie at a BUFx24 of the fourth level of the clock tree,
+whose own switching current on the M1 and M2 rails makes about 12 mV of the
+drop, while the median cell reads 1.1 mV (Run r10 record, section 8). The drop
+is an open item of the block, so the chip's budget must not yet count on the
+block's 2%.
 
 6 Clocks
 ========
@@ -267,19 +267,19 @@ timing models of section 1 hold the offset between the edge at ``core_clk_out``
 and the block's registers in their arcs.
 
 The targets of the core clock tree, from the PLL output pin to every register,
-are given below with the figures of run r09 on its routed, extracted layout
+are given below with the figures of run r10 on its routed, extracted layout
 (Specification, section 6.2, Plan Review, section 2).
 
 ============================ ============ ============== ============== ==============
-Figure                       Limit        Run r09, SS    Run r09, TT    Run r09, FF
+Figure                       Limit        Run r10, SS    Run r10, TT    Run r10, FF
 ============================ ============ ============== ============== ==============
-Insertion, latest register   350 ps       363.2 ps       297.3 ps       265.0 ps
-Skew                         80 ps        69.5 ps        62.1 ps        59.5 ps
-Register clock-pin slew      60 ps at TT                 49.8 ps
+Insertion, latest register   350 ps       378.4 ps       316.8 ps       288.2 ps
+Skew                         80 ps        76.3 ps        72.1 ps        73.7 ps
+Register clock-pin slew      60 ps at TT                 55.8 ps
 ============================ ============ ============== ============== ==============
 
-At SS the earliest register of run r09 sees the edge 293.8 ps after the PLL pin
-(Run r09 record, section 2). The insertion at SS is over its target, an open
+At SS the earliest register of run r10 sees the edge 302.1 ps after the PLL pin
+(``check-clocks``, Run r10 record, section 6). The insertion at SS is over its target, an open
 finding (Plan Review, DR-14).
 
 6.2 Reference clock
@@ -287,7 +287,7 @@ finding (Plan Review, DR-14).
 
 ``ref_clk`` reaches the PLL reference pin through buffers only, and must
 arrive there with a transition under 25 ps (Specification, section 6.1). Run
-r09 meets this with two BUFx6f and 9.2 ps at SS (README, Targets and results).
+r10 meets this with two BUFx6f and 9.3 ps at SS (README, Targets and results).
 The reference keeps running in shift mode.
 
 6.3 APB clock
@@ -400,8 +400,8 @@ rst_n, apb_presetn  resets (section 8)                                      asyn
 A chain holds at most 500 flops (Specification, section 4.3).
 ``flow/stitch.tcl`` gives every chain the same number of flops, the total
 divided by 64 and rounded up, and leaves the remainder in the last chain. Run
-r09 has 28,910 scan flops and 20 lockup latches (Run r09 record, section 7). By
-that rule its chains hold 452 flops each, except the last, which holds 434.
+r10 has 29,311 scan flops in 64 chains of 457 and 458 links, with 11 lockup
+latches (Run r10 record, section 6).
 
 Each chain holds its APB-tree flops first and its core flops after them. Where a
 chain passes from one tree to the other, a lockup latch (DLLx1) clocked from the
@@ -415,11 +415,11 @@ Shift runs on ``test_clk``, with both resets held released and the port budgets
 of section 7. ``test_clk`` reaches the core registers through the core tree and
 the APB registers through the APB tree, and delay cells on the test input of
 the APB multiplexer balance the APB tree to the mean arrival of the core tree
-(Specification, section 6.1). On its extracted layout, run r09 reads a shift
-skew of 90.0 ps at SS, 62.1 ps at TT and 77.4 ps at FF, with the APB tree's
-mean arrival at 400.2 ps against 354.7 ps for the core tree at SS (Run r09
-record, section 4, Plan Review, section 2).
+(Specification, section 6.1). On its extracted layout, run r10 reads a shift
+skew of 102.7 ps at SS, 72.1 ps at TT and 84.2 ps at FF, with the APB tree's
+mean arrival at 412.7 ps against 343.6 ps for the core tree at SS (Run r10
+record, section 7).
 
-Run r09 misses shift hold by 71.7 ps at SS, at 96 endpoints from the
-``scan_in`` ports to the first flop of a chain, whose hold cells were sized on
-the latency estimated at the clock stage (Run r09 record, section 7).
+Run r10 misses shift hold by 34.2 ps at SS, at 47 endpoints from core-tree to
+APB-tree registers, because the APB tree's test-mode delay was set on
+estimates and arrives late (Run r10 record, section 8).
