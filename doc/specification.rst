@@ -500,9 +500,11 @@ its worst drop on both nets (14.6 mV on VDD, 14.2 mV on VSS) lay at a
 level-4 tree buffer, while the median cell read 0.6 mV. The flow now puts
 every tree buffer midway between two straps (flow/cts.tcl). Run r10 read
 17.8 mV (VDD) and 19.8 mV (VSS) at such buffers with the side straps, and
-a median of 1.1 mV: the buffers' share is about 12 mV, three times the
-row above, so the rail resistance of this budget does not hold near these
-cells, and the drop is an open item (runs/r10_closure.rst, section 8).
+a median of 1.1 mV. Both buffers stood where their row segment ends at a
+memory's halo, so their rail was fed from one side only, 12 um away, and
+carried about 12 mV; the drop is an open item until the tree buffers keep a
+stack of each net on their own row segment on either side
+(runs/r10_closure.rst, section 8).
 
 Sign-off reads M8 and M9 at 0.40 ohm/sq, which adds up to a fifth to the
 mesh shares (about 1 mV). The PLL's own pair carries 7.1 mA from one bump

@@ -207,11 +207,18 @@ those paths false in the functional mode. The open checks read:
 The drop rose against run r09 (2.09% and 2.02%). The median cell now reads
 1.1 mV (r09: 0.6 mV), the share of the narrower M9: 4.48 um of M9 per strap
 and net against r09's 6.4 um, which broke the deck. The worst buffer stood at
-the same place as in run r09, midway between a VDD and a VSS strap already, so
-the move of section 4 did not change it, and the buffers' spots read 10 to
-20 mV. Their share, about 12 mV for 50 uA, is three times the budget's 3.9 mV;
-the budget's rail resistance of 28 ohm/um is too low for these cells, and the
-cause is not yet traced.
+the same place as in run r09, and the buffers' spots read 10 to 20 mV.
+
+The voltage file traces the cause. Along the VDD rail of clk_core_1_0_0_1 the
+drop rises evenly from 5.8 mV at the stack at x = 200.7 um to 17.8 mV at the
+buffer (about 1 mV/um), while the rows above and below read 4 to 5 mV. The
+row segment ends at x = 213.7 um, at a memory's halo, so the next stack of the
+net is beyond the rail's end and the buffer draws its whole current from one
+side, 12 um away. The VSS miss is the same case: clk_core_1_1_0_0 stands in an
+11 um row segment between two memories (x = 285.0 to 296.0 um), and its VSS
+rail rises from 9.1 mV to 19.7 mV towards it. The move of section 4 put the
+buffers midway between two straps, but not between two stacks on their own
+row segment.
 
 The figures before and after are given below.
 
@@ -233,9 +240,9 @@ shift skew, SS                       90.0 ps                102.7 ps
 9 Next run
 ==========
 
-The drop needs more feed points for the rails near the tree buffers (a short
-stack from the rails to the M8 strap above, or the buffers on rows under an M8
-strap of each net), or more M9 per net, and the rails' resistance in the budget
-checked against sign-off's voltage file. The APB tree's test-mode delay is to be
+Each tree buffer is to stand midway between a VDD and a VSS stack that both
+lie on its own row segment, and out of the short segments between memories
+and at the halos' edges, which section 8 shows to be the cause of both drop
+misses. The APB tree's test-mode delay is to be
 set after global routing, with cells removed as well as added. The ECO database
 is to be signed off whole once its timing is read.

@@ -53,7 +53,7 @@ FF, with the SDC's 5% derates and 40 ps setup and 10 ps hold uncertainty.
 | Shift skew, all registers on test_clk | reported | 102.7 ps SS, 72.1 ps TT, 84.2 ps FF; 11 lockup latches | reported |
 | Reference route | under 25 ps, buffers only | 9.3 ps SS, two BUFx6f | met |
 | Clock trunk on M6 at 0.160 um | every trunk net | on M6 (104 um) and M7 (85 um) at the default 0.032 um | open: the grid's stacks leave 0.216 um (DR-15) |
-| Static IR drop (`signoff` ir) | 2% on each net | VDD 2.54%, VSS 2.82%, each at a level-4 clock tree buffer; VDDPLL and VSSPLL pass (r09: 2.09%, 2.02% with an M9 that broke the deck) | open |
+| Static IR drop (`signoff` ir) | 2% on each net | VDD 2.54%, VSS 2.82%, each at a level-4 clock tree buffer at the end of a row segment beside a memory, fed from one side; VDDPLL 0.76%, VSSPLL 0.80% (r09: 2.09%, 2.02% with an M9 that broke the deck) | open |
 | DRC, LVS (`signoff`) | no class beyond a stock block's; clean | pass (206 of 1,026 windows for DRC) | closed |
 | Routing (`signoff`) | clean | pass | closed |
 | Global routing overflow | none | none, 18.1% of resources | closed |
@@ -77,8 +77,10 @@ Known weaknesses:
   for any input (`doc/verification.rst`, section 6).
 - The shift-mode tree balance is set on estimates at the clock stage, and the
   APB tree arrives late after extraction (102.7 ps of shift skew at SS).
-- Placing the tree buffers midway between straps for the drop added about
-  15 ps of insertion at SS against run r09.
+- Placing the tree buffers midway between straps added about 15 ps of
+  insertion at SS against run r09 and did not lower the drop: the worst
+  buffers stand where their row ends at a memory's halo
+  (`runs/r10_closure.rst`, section 8).
 - The two PLL supply bumps overlap where the flow places them (DR-19), and the
   stacks' M7 islands are under the kit's minimum area (DR-21).
 - Sign-off's DRC samples 206 of the die's 1,026 windows in each run.
