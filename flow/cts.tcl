@@ -345,11 +345,12 @@ proc split_parts {points ways} {
 
 # A tree buffer drives tens of fF at the clock's full rate, and its
 # supply current runs along the M1 and M2 rails to the nearest stacks
-# under the M9 straps of its net; run r09's worst static drop on both
-# nets lay at level-4 buffers. Each tree buffer stands midway between a
-# VDD strap and a VSS strap, where the larger of its two rail paths is
-# shortest.
-proc quiet_columns {} {
+# under the M9 straps of its net. Each tree buffer stands midway between
+# a VDD strap and a VSS strap, on a row segment that both nets' straps
+# cross on either side of it, so that each rail is fed from both sides. Run r10 placed them midway
+# between straps alone, and its worst drop on both nets lay at buffers
+# whose row ended at a memory's halo, fed from one stack 12 um away.
+proc quiet_spots {} {
   set width [expr {round($::env(STRAP_WIDTH) * $::dbu)}]
   set straps {}
   foreach net_name {VDD VSS} {
@@ -362,29 +363,46 @@ proc quiet_columns {} {
     }
   }
   set straps [lsort -integer -index 0 -unique $straps]
-  set columns {}
-  foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
-    if {[lindex $left 1] != [lindex $right 1]} {
-      lappend columns [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
+  set spots {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set inside {}
+    foreach strap $straps {
+      if {[lindex $strap 0] >= [$box xMin] && [lindex $strap 0] <= [$box xMax]} {
+        lappend inside $strap
+      }
+    }
+    for {set index 1} {$index < [llength $inside] - 2} {incr index} {
+      set left  [lindex $inside $index]
+      set right [lindex $inside [expr {$index + 1}]]
+      set west  [lsort -unique [lmap strap [lrange $inside 0 $index] {lindex $strap 1}]]
+      set east  [lsort -unique [lmap strap [lrange $inside [expr {$index + 1}] end] {lindex $strap 1}]]
+      if {[lindex $left 1] != [lindex $right 1] && [llength $west] == 2 && [llength $east] == 2} {
+        lappend spots [list [expr {([lindex $left 0] + [lindex $right 0]) / 2}] [$box yMin]]
+      }
     }
   }
-  if {[llength $columns] == 0} {
-    error "cts: no pair of VDD and VSS straps on M9"
+  if {[llength $spots] == 0} {
+    error "cts: no row segment crossed by both a VDD and a VSS strap"
   }
-  return $columns
+  return $spots
 }
-set quiet_columns [quiet_columns]
+set quiet_spots [quiet_spots]
 
-# The column nearest x, less half the cell's width so that the cell's
-# centre stands on it
-proc quiet_x {x cell} {
-  set best [lindex $::quiet_columns 0]
-  foreach column $::quiet_columns {
-    if {abs($column - $x) < abs($best - $x)} {
-      set best $column
+# The spot nearest (x, y), as the origin of a cell whose centre stands
+# on it
+proc quiet_spot {x y cell} {
+  set best ""
+  foreach spot $::quiet_spots {
+    lassign $spot sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best == "" || $distance < $best_distance} {
+      set best $spot
+      set best_distance $distance
     }
   }
-  return [expr {$best - [[find_master $cell] getWidth] / 2}]
+  lassign $best sx sy
+  return [list [expr {$sx - [[find_master $cell] getWidth] / 2}] $sy]
 }
 
 proc tree_level {parent_net points levels prefix} {
@@ -396,7 +414,7 @@ proc tree_level {parent_net points levels prefix} {
   set index 0
   foreach part [split_parts $points $ways] {
     lassign [group_centre $part] x y
-    set x [quiet_x $x $cell]
+    lassign [quiet_spot $x $y $cell] x y
     set name ${prefix}_$index
     set buffer [new_inst $cell clk_${name} $x $y]
     set net [odb::dbNet_create $::block clk_${name}_net]
