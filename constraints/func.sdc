@@ -136,11 +136,15 @@ set_false_path -hold -from [get_clocks core_clk] -to $status_capture
 # The lockup latches drive only the scan inputs where a chain passes
 # from the APB tree to the core tree, and functional mode never selects
 # a scan input. The scan flops' checks at SI carry no scan_en condition,
-# so without an exception these paths are timed from apb_clk to core_clk
-# (run r10: -101 ps hold at SS on 11 paths), and a maximum delay from
-# the latches matched no path in sign-off. They are timed in shift mode,
-# on test_clk alone. The latches exist once the chains are stitched.
-set lockups [get_cells -quiet scan_lockup_*]
-if {[llength $lockups] > 0} {
-  set_false_path -from $lockups
+# so these paths cross from apb_clk to core_clk here. They are bounded
+# like the other crossings, at the scan inputs they reach, and take no
+# hold check (run r10: -101 ps at SS on 11 paths). A maximum delay from
+# the latch cells matched no path in sign-off. They are timed in shift
+# mode, on test_clk alone. The latches exist once the chains are
+# stitched.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+  set lockup_targets [get_pins -of_objects [get_nets -of_objects $lockup_outputs] -filter "direction == input"]
+  set_max_delay -ignore_clock_latency $crossing_delay -to $lockup_targets
+  set_false_path -hold -to $lockup_targets
 }
