@@ -72,9 +72,27 @@ files therefore come from one extraction.
 ``make check-views`` checks the abstract against the layout and times each
 model against the flat block at its ports, with the same SDC and corner. It
 fails when a pin shape differs from the layout, when a shape covers a reserved
-lane, or when the slack of any arc type differs by more than 2 ps. At run r09,
-``make views`` had been tried on trial databases only (README, Targets and
-results).
+lane, or when the slack of any arc type differs by more than 2 ps.
+
+The views were last built from the timing ECO's database of run r10
+(``build/eco_r10``, not signed off and not released) and checked as given
+below.
+
+=============================== =========== =============================================
+View                            Size        Check
+=============================== =========== =============================================
+pinedale_csi.gds                341 MB      copied from the filled layout
+pinedale_csi.lef                2.7 MB      426 signal pins, 1,913 reserved tracks open,
+                                            218 supply pin shapes: pass
+pinedale_csi_{ss,tt,ff}.lib     237 kB each 574 slacks against the flat block per corner,
+                                            largest difference 0.1 ps or less: pass
+pinedale_csi.v                  23 MB       not checked by the project
+pinedale_csi_physical.v         109 MB      not checked by the project
+pinedale_csi_{ss,tt,ff}.spef    330 MB each one extraction
+=============================== =========== =============================================
+
+The models place the ``core_clk_out`` edge 93.7 to 102.7 ps after the PLL pin
+at SS, 76.6 to 83.5 ps at TT and 67.6 to 73.5 ps at FF.
 
 2 Placement and orientation
 ===========================

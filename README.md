@@ -63,7 +63,7 @@ FF, with the SDC's 5% derates and 40 ps setup and 10 ps hold uncertainty.
 | Utilization | at most 70% | 56.4% | closed |
 | SLVT share | at most 32% | 2.7% | closed |
 | Reserved M7 tracks, PLL keep-out | empty | empty | closed |
-| Hand-off views | built | `make views` tested on trial databases only | open |
+| Hand-off views | built | built from the r10 ECO database (not signed off); LEF check and model check at SS, TT, FF pass (`doc/integration.rst`, section 1) | open: no release |
 
 The remaining timing and slew misses are for the timing ECO (`make eco`), which
 now routes the whole block again along its global route (ECO_ROUTE = all)
