@@ -211,9 +211,9 @@ ROUTE_MEMORY_GB    = 64
 # ------------------------------------------------------------------
 # Final
 # ------------------------------------------------------------------
-# Database that the final stage fills and streams: the routed database
-# (8_route), or the timing ECO's (8_eco) once it routes incrementally
-FINAL_SOURCE       = 8_route
+# Database that the final stage fills and streams: the timing ECO's
+# (8_eco), which routes the whole block again, or the routed one (8_route)
+FINAL_SOURCE       = 8_eco
 FILL_CELLS         = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 CELL_GDS           = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 

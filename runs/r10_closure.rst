@@ -177,6 +177,24 @@ for the first routing on eight. Runs r08 and r09 had routed only the changed
 nets beside the old wires and stalled past a million markers; that mode was not
 run again, so its cause is still not known.
 
+The final stage then read setup +1.3 ps at SS and hold +6.6 ps at FF on the
+extracted wires. Sign-off ran on the ECO's database for some checks only
+(``--only``, constraints of commit d27c462), so it is no sign-off of that
+database:
+
+::
+
+   PASS  slack        42 of 42 items passed, 2616 s
+   FAIL  electrical   11 of 13 items passed, 2614 s
+           fail slew/func/SS: 1 pins over; worst _132876_/Y 0.3877 ns (at most 0.32)
+   PASS  lvs          7 of 7 items passed, 807 s
+
+An earlier partial run on the same database, stopped when the constraints
+changed, had passed ``equiv`` (279 s) and ``drc`` (1,264 s). The slew miss is
+the INVx3 that drives the apb_prdata[14] port from about 200 um away; the
+ECO's repair_design saw it and left it over the limit. The final stage now
+takes the ECO's database (FINAL_SOURCE = 8_eco).
+
 8 Sign-off
 ==========
 
@@ -244,5 +262,6 @@ Each tree buffer is to stand midway between a VDD and a VSS stack that both
 lie on its own row segment, and out of the short segments between memories
 and at the halos' edges, which section 8 shows to be the cause of both drop
 misses. The APB tree's test-mode delay is to be
-set after global routing, with cells removed as well as added. The ECO database
-is to be signed off whole once its timing is read.
+set after global routing, with cells removed as well as added. The output
+ports' drivers are to stand by their ports. The ECO's database is to be signed
+off whole.

@@ -44,9 +44,9 @@ FF, with the SDC's 5% derates and 40 ps setup and 10 ps hold uncertainty.
 | Cell count | 146,400 planned (limit 150,000) | 147,162 synthesized, 29,349 flops: every RTL register kept (specification, section 9) | closed, 0.5% over the plan |
 | RTL match (`signoff` rtl) | every register | pass; 669 of 92,549 points rest on random cycles | closed |
 | Equivalence, gate simulation, crossings, structure (`signoff`) | pass | pass | closed |
-| Setup, func (`signoff` slack) | 0 | -0.2 ps SS, 1 of 63,629 endpoints (TRS memory write data) | open |
-| Hold, func (`signoff` slack) | 0 | -101 ps at SS, TT and FF on the 11 lockup latches' scan paths (no hold check from commit 000e6d2); -14.5 ps FF on 25 register paths | open |
-| Hold, shift (`signoff` slack) | 0 | -34.2 ps SS (47 endpoints), -19.0 ps FF (160), core to APB tree | open |
+| Setup, func (`signoff` slack) | 0 | -0.2 ps SS, 1 of 63,629 endpoints (TRS memory write data); after the ECO: pass | open until the ECO's database is signed off |
+| Hold, func (`signoff` slack) | 0 | -101 ps at SS, TT and FF on the 11 lockup latches' scan paths (no hold check from commit 000e6d2); -14.5 ps FF on 25 register paths; after the ECO: pass | open until the ECO's database is signed off |
+| Hold, shift (`signoff` slack) | 0 | -34.2 ps SS (47 endpoints), -19.0 ps FF (160), core to APB tree; after the ECO: pass | open until the ECO's database is signed off |
 | Insertion from the PLL pin, func | 350 ps at SS, TT, FF | 378.4 ps SS, 316.8 ps TT, 288.2 ps FF | open at SS |
 | Skew, func | 80 ps at SS, TT, FF | 76.3 ps SS, 72.1 ps TT, 73.7 ps FF | met |
 | Register clock-pin slew | 60 ps at TT | 55.8 ps | met |
@@ -58,19 +58,21 @@ FF, with the SDC's 5% derates and 40 ps setup and 10 ps hold uncertainty.
 | Routing (`signoff`) | clean | pass | closed |
 | Global routing overflow | none | none, 18.1% of resources | closed |
 | Detailed routing | clean | 0 markers after eight passes, 64 min, 24.8 GB peak | closed |
-| Slew (`signoff` electrical) | 320 ps | 2 pins over at SS (355.6 ps and 329.7 ps, inverters driving apb_prdata ports) | open |
+| Slew (`signoff` electrical) | 320 ps | 2 pins over at SS (355.6 ps and 329.7 ps, inverters driving apb_prdata ports); after the ECO: 1 pin, 387.7 ps | open |
 | Scan shift, four-state reset (project checks) | pass | 64 chains, 29,311 flops, 11 lockups: pass; reset: pass | closed |
 | Utilization | at most 70% | 56.4% | closed |
 | SLVT share | at most 32% | 2.7% | closed |
 | Reserved M7 tracks, PLL keep-out | empty | empty | closed |
 | Hand-off views | built | built from the r10 ECO database (not signed off); LEF check and model check at SS, TT, FF pass (`doc/integration.rst`, section 1) | open: no release |
 
-The remaining timing and slew misses are for the timing ECO (`make eco`), which
-now routes the whole block again along its global route (ECO_ROUTE = all)
-instead of routing only the changed nets beside the old wires. On a copy of
-r10's routed database it added 2,865 cells and routed clean in 86 minutes
-(`runs/r10_closure.rst`, section 7); its timing is not yet signed off, so the
-figures above are those of the routed database without the ECO.
+The timing ECO (`make eco`) now routes the whole block again along its global
+route (ECO_ROUTE = all) instead of routing only the changed nets beside the old
+wires. On a copy of r10's routed database it added 2,865 cells and routed clean
+in 86 minutes. Sign-off's slack check then passed on it in every mode and
+corner, with lvs, drc and equiv, and one pin stayed over the slew limit (387.7
+ps at SS); those checks ran with `--only`, so the ECO's database is not signed
+off (`runs/r10_closure.rst`, section 7). The final stage now takes the ECO's
+database. The table above gives the routed database without the ECO.
 
 Known weaknesses:
 - Mutant 8, the CORDIC normalization constant, survives: it changes no output
