@@ -58,63 +58,55 @@ if {$::env(ECO_ROUTE) == "all"} {
     }
   }
   puts "eco_route: wires of all $removed routed nets removed, guides kept"
-  detailed_route \
-    -output_drc $::env(REPORT_DIR)/8_eco_drc.rpt \
-    -droute_end_iter $::env(DRT_END_ITERATION) \
-    -drc_report_iter_step 8 \
-    -verbose 1
-  check_antennas
-  write_db $::env(BUILD_DIR)/8_eco.odb
-  exit
-}
-
-set span [expr {round($::env(NEIGHBOUR_SPAN) * [$block getDbUnitsPerMicron])}]
-set rows [cell_rows $block]
-set changed {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] != "NULL" || [llength [$net getGuides]] == 0} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    lappend changed [$iterm getInst]
-  }
-}
-set neighbour_nets 0
-foreach inst [lsort -unique $changed] {
-  lassign [$inst getLocation] x y
-  if {![dict exists $rows $y]} {
-    continue
-  }
-  foreach entry [dict get $rows $y] {
-    lassign $entry cell_x cell
-    if {abs($cell_x - $x) > $span} {
+} else {
+  set span [expr {round($::env(NEIGHBOUR_SPAN) * [$block getDbUnitsPerMicron])}]
+  set rows [cell_rows $block]
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] != "NULL" || [llength [$net getGuides]] == 0} {
       continue
     }
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr neighbour_nets
+    foreach iterm [$net getITerms] {
+      lappend changed [$iterm getInst]
+    }
+  }
+  set neighbour_nets 0
+  foreach inst [lsort -unique $changed] {
+    lassign [$inst getLocation] x y
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach entry [dict get $rows $y] {
+      lassign $entry cell_x cell
+      if {abs($cell_x - $x) > $span} {
+        continue
+      }
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr neighbour_nets
+        }
       }
     }
   }
-}
-puts "eco_route: $neighbour_nets nets of neighbouring cells to route again along their old guides"
+  puts "eco_route: $neighbour_nets nets of neighbouring cells to route again along their old guides"
 
-set kept 0
-set to_route 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+  set kept 0
+  set to_route 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] != "NULL"} {
+      $net clearGuides
+      incr kept
+    } elseif {[llength [$net getGuides]] > 0} {
+      incr to_route
+    }
   }
-  if {[$net getWire] != "NULL"} {
-    $net clearGuides
-    incr kept
-  } elseif {[llength [$net getGuides]] > 0} {
-    incr to_route
-  }
+  puts "eco_route: $kept nets keep their wires, $to_route nets to route"
 }
-puts "eco_route: $kept nets keep their wires, $to_route nets to route"
 
 detailed_route \
   -output_drc $::env(REPORT_DIR)/8_eco_drc.rpt \
