@@ -265,3 +265,53 @@ misses. The APB tree's test-mode delay is to be
 set after global routing, with cells removed as well as added. The output
 ports' drivers are to stand by their ports. The ECO's database is to be signed
 off whole.
+
+10 Runs after the sign-off
+==========================
+
+Four shorter runs followed the sign-off, each on r10's databases.
+
+The constraints were changed twice for the lockup latches. The false path of
+commit e7a7e74 left their apb_clk-to-core_clk crossing unbounded, and CI's early
+run on a fresh clone failed it:
+
+::
+
+   FAIL  constrained  18 of 19 items passed, 202 s
+           fail crossings/func: apb_clk to core_clk: no bound on the paths to u_cfg_sync.active_q[315]_reg/SI, ...
+
+Commit d27c462 bounds the paths at the scan inputs the latches reach
+(``set_max_delay -to``) with no hold check there. The early run on r10's placed
+database then read:
+
+::
+
+   PASS  constrained  19 of 19 items passed, 250 s
+   PASS  exceptions   3 of 3 items passed, 250 s
+   PASS  sdc          22 of 22 items passed, 250 s
+
+CI (``.ci/run``) passed on a fresh clone of d27c462 in 26 min 24 s, beside the
+ECO's sign-off run. No whole sign-off has read these constraints yet, and the
+ECO's partial run of exceptions, constrained and sdc on the routed database had
+not ended when the session stopped.
+
+The clock stage of commit 443aa08 was run alone on r10's placed database to
+check where it puts the tree buffers. A buffer counts as fed from both sides on
+a net when its row segment holds a strap of that net on either side of it:
+
+============================ ========== ==========
+Tree buffers (170)           r10        443aa08
+============================ ========== ==========
+Both nets, both sides        143        167
+One net from one side        4          1
+============================ ========== ==========
+
+The drop of this placement was not analysed; it needs a rebuild and sign-off's
+``ir``.
+
+``make views`` and ``make check-views`` ran on the ECO's database
+(build/eco_r10). ``check-lef`` passed every item (426 signal pins, 1,913
+reserved tracks open, M1 to M7 obstructed, 218 supply pin shapes at the feed
+points), and the model check compared 574 slacks at each corner with the flat
+block, every arc type within 0.1 ps at SS, TT and FF (doc/integration.rst,
+section 1). The views are not released, since the database is not signed off.
