@@ -254,9 +254,104 @@ proc clone_gates {} {
   puts "cts: [llength $gates] clock gates, $clones clones"
 }
 
+# Clock buffers switch at the clock's full rate, and their supply
+# current runs along the M1 and M2 rails to the nearest stacks under the
+# M9 straps of its net. Each tree buffer stands midway between a VDD
+# strap and a VSS strap, on a row segment that both nets' straps cross
+# on either side of it, so that each rail is fed from both sides
+# (quiet spots, below). Run r10 placed them midway between straps alone,
+# and its worst drop on both nets lay at buffers whose row ended at a
+# memory's halo, fed from one stack 12 um away.
+# The centre line and net of each core M9 strap, west to east
+proc m9_straps {} {
+  set width [expr {round($::env(STRAP_WIDTH) * $::dbu)}]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$::block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] == "M9" && [$box getDX] == $width} {
+          lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] $net_name]
+        }
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 -unique $straps]
+  return $straps
+}
+
+# The columns midway between a VDD and a VSS strap (run r10's rule): a
+# tree buffer too far from a quiet spot keeps its row and moves along
+# it to the nearest column, and a memory's clock buffer to the nearest
+# column inside its channel.
+proc quiet_columns {} {
+  set straps [m9_straps]
+  set columns {}
+  foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+    if {[lindex $left 1] != [lindex $right 1]} {
+      lappend columns [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
+    }
+  }
+  if {[llength $columns] == 0} {
+    error "cts: no pair of VDD and VSS straps on M9"
+  }
+  return $columns
+}
+set quiet_columns [quiet_columns]
+
+# A memory's clock buffer: the origin of a cell of width `width` whose
+# centre stands midway between a VDD and a VSS strap that both cross the
+# row segment holding (x, y), at the pair nearest x. A spot already
+# taken moves two rows down, onto rails of its own, and then two up. If
+# no such pair crosses the segment, x less half the width on row y.
+set memory_spots {}
+proc memory_spot {x y width} {
+  set height [[lindex [$::block getRows] 0] getSite]
+  set height [$height getHeight]
+  foreach step {0 -2 2 -4 4 -6 6} {
+    set row_y [expr {$y + $step * $height}]
+    foreach row [$::block getRows] {
+      set box [$row getBBox]
+      if {$row_y < [$box yMin] || $row_y >= [$box yMax] || $x < [$box xMin] || $x > [$box xMax]} {
+        continue
+      }
+      set best ""
+      foreach left [lrange $::m9_straps 0 end-1] right [lrange $::m9_straps 1 end] {
+        lassign $left left_x left_net
+        lassign $right right_x right_net
+        if {$left_net == $right_net || $left_x < [$box xMin] || $right_x > [$box xMax]} {
+          continue
+        }
+        set column [expr {($left_x + $right_x) / 2}]
+        if {$best == "" || abs($column - $x) < abs($best - $x)} {
+          set best $column
+        }
+      }
+      if {$best == ""} {
+        break
+      }
+      set spot [list $best [$box yMin]]
+      if {[lsearch -exact $::memory_spots $spot] >= 0} {
+        break
+      }
+      lappend ::memory_spots $spot
+      return [list [expr {$best - $width / 2}] [$box yMin]]
+    }
+  }
+  incr ::memory_off_column
+  return [list [expr {$x - $width / 2}] $y]
+}
+set m9_straps [m9_straps]
+
 # Registers on a clock's root net get leaf buffers, and each memory
-# one of its own beside its clock pin.
+# one of its own in the channel beside its clock pin (memory_spot). Run
+# r11 put the memory buffers against the macros' halo: the worst VDD
+# drop of its sign-off (16.1 mV, 2.30%) was the BUFx12f of the channel
+# store's bank at (225.6, 261.1) um in the top row, the channel's VDD
+# strap 10 um to its west and no VDD strap to its east inside the
+# channel; midway between that channel's two straps, both lie 3.7 um
+# away.
 proc leaf_buffers {net prefix} {
+  set ::memory_off_column 0
   set registers {}
   set memories {}
   foreach iterm [$net getITerms] {
@@ -287,7 +382,11 @@ proc leaf_buffers {net prefix} {
     lassign [box_centre [$iterm getBBox]] pin_x pin_y
     lassign [box_centre [[$iterm getInst] getBBox]] macro_x macro_y
     set buffer_x [expr {$pin_x > $macro_x ? $pin_x + $offset : $pin_x - $offset}]
-    set buffer [new_inst $::env(MEMORY_CLOCK_CELL) ${prefix}_memory_$memory_index $buffer_x $pin_y]
+    set width [[find_master $::env(MEMORY_CLOCK_CELL)] getWidth]
+    lassign [memory_spot $buffer_x $pin_y $width] buffer_x buffer_y
+    set buffer [new_inst $::env(MEMORY_CLOCK_CELL) ${prefix}_memory_$memory_index $buffer_x $buffer_y]
+    puts [format "cts: %s_memory_%d at (%.3f, %.3f) um, clock pin at (%.3f, %.3f) um" $prefix $memory_index \
+      [expr {$buffer_x / double($::dbu)}] [expr {$buffer_y / double($::dbu)}] [expr {$pin_x / double($::dbu)}] [expr {$pin_y / double($::dbu)}]]
     set leaf_net [odb::dbNet_create $::block ${prefix}_memory_net_$memory_index]
     $leaf_net setSigType CLOCK
     $iterm disconnect
@@ -296,7 +395,7 @@ proc leaf_buffers {net prefix} {
     $iterm connect $leaf_net
     incr memory_index
   }
-  puts "cts: $prefix $index leaf buffers for [llength $registers] registers, $memory_index memories"
+  puts "cts: $prefix $index leaf buffers for [llength $registers] registers, $memory_index memories, $::memory_off_column of their buffers off a strap pair's column"
 }
 
 clone_gates
@@ -343,30 +442,6 @@ proc split_parts {points ways} {
   return $filled
 }
 
-# A tree buffer drives tens of fF at the clock's full rate, and its
-# supply current runs along the M1 and M2 rails to the nearest stacks
-# under the M9 straps of its net. Each tree buffer stands midway between
-# a VDD strap and a VSS strap, on a row segment that both nets' straps
-# cross on either side of it, so that each rail is fed from both sides. Run r10 placed them midway
-# between straps alone, and its worst drop on both nets lay at buffers
-# whose row ended at a memory's halo, fed from one stack 12 um away.
-# The centre line and net of each core M9 strap, west to east
-proc m9_straps {} {
-  set width [expr {round($::env(STRAP_WIDTH) * $::dbu)}]
-  set straps {}
-  foreach net_name {VDD VSS} {
-    foreach swire [[$::block findNet $net_name] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] == "M9" && [$box getDX] == $width} {
-          lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] $net_name]
-        }
-      }
-    }
-  }
-  set straps [lsort -integer -index 0 -unique $straps]
-  return $straps
-}
-
 proc quiet_spots {} {
   set straps [m9_straps]
   set spots {}
@@ -394,23 +469,6 @@ proc quiet_spots {} {
   return $spots
 }
 set quiet_spots [quiet_spots]
-
-# Beyond that range a buffer keeps its row and moves along it to the
-# column midway between a VDD and a VSS strap (run r10's rule).
-proc quiet_columns {} {
-  set straps [m9_straps]
-  set columns {}
-  foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
-    if {[lindex $left 1] != [lindex $right 1]} {
-      lappend columns [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
-    }
-  }
-  if {[llength $columns] == 0} {
-    error "cts: no pair of VDD and VSS straps on M9"
-  }
-  return $columns
-}
-set quiet_columns [quiet_columns]
 
 # The column nearest x, less half the cell's width so that the cell's
 # centre stands on it
