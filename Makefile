@@ -298,12 +298,15 @@ check-layout:
 # ------------------------------------------------------------------
 SIGNOFF_CONFIG = signoff/pinedale_csi.toml
 PROJECT_CHECKS = check-scan check-reset check-clocks check-layout
+# The whole sign-off writes its figures to runs/signoff.csv, on as many
+# cores as the flow's stages
+SIGNOFF_FLAGS ?= --record -j $(THREADS)
 
 # The whole sign-off, then the project's own checks, all run however
 # an earlier one ends
 signoff: $(BUILD_DIR)/9_final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
