@@ -93,23 +93,23 @@ of writing, and section 2 gives the runs.
 ===== ======== ==================================== ====================================== ============================== ==========
 ID    Severity Failing case                         Fix                                    Covered by                     Status
 ===== ======== ==================================== ====================================== ============================== ==========
-DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  425 ps (r11)
+DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  365 ps (r13)
                reads 411 ps at SS against a budget  the tap net's 167 um and slew get a    routed, extracted layout
                of 335 ps; even all-M6 wiring reads  row of their own; M7 at 12.5 ohm/um,
                about 356 ps                         not half of M5
 DR-15 high     A 0.160 um M6 trunk cannot pass the  Trunk and upper levels keep double     ``check-layout`` trunk item    fails by
                grid's stack pads: 0.216 um between  spacing at M6's default width; the     (M6 width 0.160 um)            design
                the nets, 0.304 um needed            planned width stays an open item
-DR-16 med-high Skew 85 ps at SS: tap halves 17.5    Leaf loads and level wire lengths      ``check-clocks`` skew at SS    122 ps (r11)
+DR-16 med-high Skew 85 ps at SS: tap halves 17.5    Leaf loads and level wire lengths      ``check-clocks`` skew at SS    61 ps,
                ps apart, level wires 9 to 65 um,    to balance; a one-register gate clone
-               one-register clones 33 ps early      is the early end
+               one-register clones 33 ps early      is the early end                                                      passes (r13)
 DR-17 high     Shift SDC held scan_en at the port,  The flow's shift timing and the clock  ``check-clocks`` in shift:     fixed in
                so the clock gates passed no rising  check hold it at the scan flops'       every register measured on     the flow
                edge and 80% of the registers were   select pins; resets held released      its rising edge
                untimed in the flow's shift repair   (specification, 4.3)
-DR-18 low-med  Shift balance holds at SS only: the  Lockup latch at each chain's crossing  ``check-clocks`` in shift at   159 ps FF,
-               RVT delay cells leave the APB tree   between the trees                      FF; ``check-scan``             122 ps SS
-               68 ps early at FF                                                                                          (r11)
+DR-18 low-med  Shift balance holds at SS only: the  Lockup latch at each chain's crossing  ``check-clocks`` in shift at   92 ps FF,
+               RVT delay cells leave the APB tree   between the trees                      FF; ``check-scan``             61 ps SS
+               68 ps early at FF                                                                                          (r13)
 DR-19 high     The two PLL bumps, centred on the    Bump sites on the chip's bump grid     ``ir`` with feed points at     open
                PLL's straps, are 16 um pads 3.1 um  with the PLL straps carried to them    buildable sites
                apart; the PLL budget of 6 mV has
@@ -141,14 +141,18 @@ any of them), and the M9, M8 and via spacings against the kit's rules.
 2 Status of the covering runs
 =============================
 
-Run r11 (flow of commit 73c51df, ``runs/r11_rebuild.rst``) moved each tree
-buffer to a row segment fed by both supplies on either side, up to 71 um from
-its loads' centre, and ``check-clocks`` on its routed, extracted layout reads
-insertion 424.9 ps at SS, 362.9 ps at TT and 335.7 ps at FF, func skew 121.7,
-119.5 and 122.7 ps, and shift skew 121.7, 131.1 and 158.9 ps (DR-14, DR-16,
-DR-18); commit 2d9c643 limits the move to 12 um and has not been routed. Run
-r10 (flow of commit b5c11a7) read 378.4 ps of insertion and 76.3 ps of skew
-at SS, and a shift skew of 102.7 ps at SS and 84.2 ps at FF.
+Run r13 (``runs/r13_release.rst``) is the release run, ``make signoff`` in a
+fresh clone of commit e155f94: each tree buffer takes a spot between both
+supplies' stacks only within 12 um of its loads, and r10's column between
+straps otherwise. On its routed, extracted layout ``check-clocks`` reads
+insertion 364.6 ps at SS, 299.8 ps at TT and 268.0 ps at FF, func skew 61.4,
+56.1 and 54.7 ps (DR-16 passes), register clock pins at most 52.2 ps at TT,
+and shift skew 61.4, 69.3 and 92.1 ps (DR-14 and DR-18 stay open). Run r11
+(flow of commit 73c51df, ``runs/r11_rebuild.rst``) had moved each tree buffer
+to such a spot up to 71 um from its loads' centre and read 424.9 ps of
+insertion and 121.7 ps of skew at SS. Run r10 (flow of commit b5c11a7) read
+378.4 ps of insertion and 76.3 ps of skew at SS, and a shift skew of 102.7 ps
+at SS and 84.2 ps at FF.
 
 Run r09 (flow of commit c9b8c8f) is the rebuild on the redesigned tree and
 grid (``runs/r09_rebuild.rst``). On its routed layout, with the extracted wires
