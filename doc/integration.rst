@@ -74,25 +74,26 @@ model against the flat block at its ports, with the same SDC and corner. It
 fails when a pin shape differs from the layout, when a shape covers a reserved
 lane, or when the slack of any arc type differs by more than 2 ps.
 
-The views were last built from the timing ECO's database of run r10
-(``build/eco_r10``, not signed off and not released) and checked as given
-below.
+The views of release 1.0 were built by ``make views`` in the clone of the
+release run r13 (commit e155f94) from its final database, and checked there by
+``make check-views``, as given below (Run r13 record, section 6).
 
 =============================== =========== =============================================
 View                            Size        Check
 =============================== =========== =============================================
-pinedale_csi.gds                341 MB      copied from the filled layout
+pinedale_csi.gds                342 MB      copied from the filled layout, which sign-off's
+                                            drc and lvs passed
 pinedale_csi.lef                2.7 MB      426 signal pins, 1,913 reserved tracks open,
                                             218 supply pin shapes: pass
 pinedale_csi_{ss,tt,ff}.lib     237 kB each 574 slacks against the flat block per corner,
-                                            largest difference 0.1 ps or less: pass
+                                            largest difference 0.0 ps at each: pass
 pinedale_csi.v                  23 MB       not checked by the project
 pinedale_csi_physical.v         109 MB      not checked by the project
-pinedale_csi_{ss,tt,ff}.spef    330 MB each one extraction
+pinedale_csi_{ss,tt,ff}.spef    333 MB each one extraction
 =============================== =========== =============================================
 
-The models place the ``core_clk_out`` edge 93.7 to 102.7 ps after the PLL pin
-at SS, 76.6 to 83.5 ps at TT and 67.6 to 73.5 ps at FF.
+The models place the ``core_clk_out`` edge 94.6 to 103.8 ps after the PLL pin
+at SS, 77.7 to 84.6 ps at TT and 68.7 to 74.7 ps at FF.
 
 2 Placement and orientation
 ===========================
@@ -160,7 +161,8 @@ The chip may route one M7 wire of the default width along each reserved track,
 over the full height of the block. Nothing of the block is drawn on a reserved
 track, and its wires on the neighbouring tracks keep the M7 spacing to it.
 ``check-layout`` checks the reserved tracks on the routed wires (Verification
-Plan, section 5), and run r10 passes that item (README, Targets and results).
+Plan, section 5), and the release run r13 passes that item: 1,913 of the
+5,738 M7 tracks reserved, no signal or power shape on them.
 
 The LEF abstract leaves each reserved track open over the full height of the
 die. The opening reaches the near edge of the wire on each neighbouring track,
@@ -235,17 +237,17 @@ The measured drop of each net is given below.
 ====== ====== ============================== ============
 Net    Limit  Sign-off ``ir``                State
 ====== ====== ============================== ============
-VDD    2%     2.54%, 17.8 mV (run r10)       over
-VSS    2%     2.82%, 19.8 mV (run r10)       over
-VDDPLL 2%     0.76%, 5.3 mV (run r10)        met
-VSSPLL 2%     0.80%, 5.6 mV (run r10)        met
+VDD    2%     2.64%, 18.5 mV (run r13)       over
+VSS    2%     2.82%, 19.8 mV (run r13)       over
+VDDPLL 2%     0.76%, 5.3 mV (run r13)        met
+VSSPLL 2%     0.80%, 5.6 mV (run r13)        met
 ====== ====== ============================== ============
 
-In run r10 both misses lie at a BUFx24 of the fourth level of the clock tree,
-whose own switching current on the M1 and M2 rails makes about 12 mV of the
-drop, while the median cell reads 1.1 mV (Run r10 record, section 8). The drop
-is an open item of the block, so the chip's budget must not yet count on the
-block's 2%.
+In run r13 both misses lie at a BUFx24 of the fourth level of the clock tree
+in an 11 um channel between the south memories, whose rail is fed from one
+side only, while the median cell reads 1.1 mV (Run r13 record, section 4).
+The drop is an open item of the block, so the chip's budget must not yet
+count on the block's 2%.
 
 6 Clocks
 ========
@@ -285,27 +287,29 @@ timing models of section 1 hold the offset between the edge at ``core_clk_out``
 and the block's registers in their arcs.
 
 The targets of the core clock tree, from the PLL output pin to every register,
-are given below with the figures of run r10 on its routed, extracted layout
-(Specification, section 6.2, Plan Review, section 2).
+are given below with the figures of the release run r13 on its routed,
+extracted layout (``check-clocks``; Specification, section 6.2, Plan Review,
+section 2).
 
 ============================ ============ ============== ============== ==============
-Figure                       Limit        Run r10, SS    Run r10, TT    Run r10, FF
+Figure                       Limit        Run r13, SS    Run r13, TT    Run r13, FF
 ============================ ============ ============== ============== ==============
-Insertion, latest register   350 ps       378.4 ps       316.8 ps       288.2 ps
-Skew                         80 ps        76.3 ps        72.1 ps        73.7 ps
-Register clock-pin slew      60 ps at TT                 55.8 ps
+Insertion, latest register   350 ps       364.6 ps       299.8 ps       268.0 ps
+Skew                         80 ps        61.4 ps        56.1 ps        54.7 ps
+Register clock-pin slew      60 ps at TT                 52.2 ps
 ============================ ============ ============== ============== ==============
 
-At SS the earliest register of run r10 sees the edge 302.1 ps after the PLL pin
-(``check-clocks``, Run r10 record, section 6). The insertion at SS is over its target, an open
-finding (Plan Review, DR-14).
+At SS the earliest register of run r13 sees the edge 303.1 ps after the PLL
+pin, and the memories' clock pins at most 346.2 ps after it (Run r13 record,
+section 5). The insertion at SS is over its target, an open finding (Plan
+Review, DR-14).
 
 6.2 Reference clock
 -------------------
 
 ``ref_clk`` reaches the PLL reference pin through buffers only, and must
 arrive there with a transition under 25 ps (Specification, section 6.1). Run
-r10 meets this with two BUFx6f and 9.3 ps at SS (README, Targets and results).
+r13 meets this with two BUFx6f and 9.3 ps at SS (README, Targets and results).
 The reference keeps running in shift mode.
 
 6.3 APB clock
@@ -418,8 +422,9 @@ rst_n, apb_presetn  resets (section 8)                                      asyn
 A chain holds at most 500 flops (Specification, section 4.3).
 ``flow/stitch.tcl`` gives every chain the same number of flops, the total
 divided by 64 and rounded up, and leaves the remainder in the last chain. Run
-r10 has 29,311 scan flops in 64 chains of 457 and 458 links, with 11 lockup
-latches (Run r10 record, section 6).
+r13 has 29,311 scan flops in 64 chains of 457 and 458 links, with 11 lockup
+latches, and ``check-scan`` shifts every chain through on the final netlist
+(Run r13 record, section 5).
 
 Each chain holds its APB-tree flops first and its core flops after them. Where a
 chain passes from one tree to the other, a lockup latch (DLLx1) clocked from the
@@ -433,11 +438,10 @@ Shift runs on ``test_clk``, with both resets held released and the port budgets
 of section 7. ``test_clk`` reaches the core registers through the core tree and
 the APB registers through the APB tree, and delay cells on the test input of
 the APB multiplexer balance the APB tree to the mean arrival of the core tree
-(Specification, section 6.1). On its extracted layout, run r10 reads a shift
-skew of 102.7 ps at SS, 72.1 ps at TT and 84.2 ps at FF, with the APB tree's
-mean arrival at 412.7 ps against 343.6 ps for the core tree at SS (Run r10
-record, section 7).
-
-Run r10 misses shift hold by 34.2 ps at SS, at 47 endpoints from core-tree to
-APB-tree registers, because the APB tree's test-mode delay was set on
-estimates and arrives late (Run r10 record, section 8).
+(Specification, section 6.1). The timing ECO sets that chain on the extracted
+wires: in run r13 two HB4xp67 and one HB1xp67 give 198.4 ps against a gap of
+198.0 ps between the trees' mean arrivals at SS. On its extracted layout, run
+r13 reads a shift skew of 61.4 ps at SS, 69.3 ps at TT and 92.1 ps at FF; the
+RVT delay cells shrink more than the trees at FF, so the APB tree arrives
+early there, over the 80 ps target (Plan Review, DR-18). Sign-off's shift
+timing passes at SS, TT and FF (Run r13 record, section 4).

@@ -509,10 +509,17 @@ memory's halo, so their rail was fed from one side only, 12 um away, and
 carried about 12 mV. Run r11 put each tree buffer on a row segment with a
 stack of each net on either side: those two buffers read 8.2 mV, VSS passed
 at 12.1 mV (1.72%), and VDD's worst moved to a memory clock buffer in the top
-row of the core beside the north memories, 16.1 mV (2.30%), which the tree's
-rule does not place (runs/r11_rebuild.rst, section 8). The rule is now
+row of the core beside the north memories, 16.1 mV (2.30%)
+(runs/r11_rebuild.rst, section 8). Each memory clock buffer now stands midway
+between a VDD and a VSS strap that both cross its channel's row segment
+(flow/cts.tcl), and in run r13 the worst reads 10.2 mV. The tree's rule is
 limited to spots within 12 um of a buffer's loads, since r11's moves of up to
-71 um cost 46 ps of insertion; the drop stays an open item.
+71 um cost 46 ps of insertion; a buffer beyond that range takes r10's column
+between straps on its own row. In run r13 two such BUFx24 in the 11 um
+channels between the south memories, whose row segments hold one strap of
+one net and end at a macro's halo, read 18.5 mV on VDD (2.64%) and 19.8 mV on
+VSS (2.82%), and the drop stays an open item (runs/r13_release.rst,
+section 4).
 
 Sign-off reads M8 and M9 at 0.40 ohm/sq, which adds up to a fifth to the
 mesh shares (about 1 mV). The PLL's own pair carries 7.1 mA from one bump

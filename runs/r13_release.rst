@@ -144,3 +144,159 @@ The final stage's extracted timing is given below.
    cells                    182037
    cell_area_um2            27850.7
    slvt_pct                 2.8
+
+4 Sign-off
+==========
+
+The whole ``signoff run signoff/pinedale_csi.toml --record -j 14`` started at
+15:04 UTC on the routed database and ended SIGNOFF FAIL after 8,171 s (2 h 16 min), with 26 checks passing. Every check
+passed but ``ir``; lock is N/A in the clone, which has no locked copy beside
+it to compare, and antenna is N/A, since the kit has no antenna rules.
+
+::
+
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  bench        15 of 15 items passed, 95 s
+   PASS  structure    7 of 7 items passed, 116 s
+   PASS  design       14 of 14 items passed, 152 s
+   PASS  coverage     3 of 3 items passed, 259 s
+   PASS  mutants      2 of 2 items passed, 479 s
+   PASS  crossings    9 of 9 items passed, 518 s
+   PASS  gatesim      20 of 20 items passed, 959 s
+   PASS  equiv        6 of 6 items passed, 992 s
+   PASS  drc          3 of 3 items passed, 1792 s
+   PASS  lvs          7 of 7 items passed, 2581 s
+   PASS  rtl          7 of 7 items passed, 3371 s
+           note: not a full proof: 675 of 92549 compare points rest on 20000 random cycles (...)
+   PASS  grid         11 of 11 items passed, 3809 s
+   PASS  electrical   13 of 13 items passed, 3809 s
+   PASS  parasitics   3 of 3 items passed, 3812 s
+   PASS  slack        42 of 42 items passed, 3822 s
+   PASS  corners      11 of 11 items passed, 3822 s
+   PASS  placement    4 of 4 items passed, 4025 s
+   PASS  power        5 of 5 items passed, 5153 s
+   PASS  exceptions   3 of 3 items passed, 6271 s
+   PASS  constrained  19 of 19 items passed, 6271 s
+   PASS  clocks       13 of 13 items passed, 6272 s
+   PASS  sdc          22 of 22 items passed, 6272 s
+   PASS  macros       15 of 15 items passed, 6280 s
+   FAIL  ir           2 of 4 items passed, 7455 s
+           fail drop/VDD: 2.6444 % (at most 2), 18.5 mV at clk_core_1_0_0_1 (235.44, 52.65)
+           fail drop/VSS: 2.8229 % (at most 2), 19.8 mV at clk_core_1_1_0_0 (294.3, 21.6)
+   PASS  routing      6 of 6 items passed, 8171 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... die_area_um2=96765 core_area_um2=94058 cell_area_um2=27851 wire_length_um=1.3365e+06 power_mw=113.1 period_ns=8.138 setup_slack_ns=0.008581 hold_slack_ns=0.006858 ...
+   SIGNOFF FAIL pinedale_csi (not signed off): 26 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off's slack: setup +0.008581 ns, hold +0.006858 ns,
+with no negative TNS in either mode or corner (42 of 42 items). The drc deck
+ran on 206 of the die's 1,026 windows and found no marker in a rule that stock
+blocks keep; 100,875 markers lie in 25 rules that stock blocks break too.
+
+The static drop of each net is given below, against r11's sign-off.
+
+====== ====== ======================== ========================
+Net    Limit  r11                      r13
+====== ====== ======================== ========================
+VDD    2%     16.1 mV, 2.30%           18.5 mV, 2.64%
+VSS    2%     12.1 mV, 1.72%           19.8 mV, 2.82%
+VDDPLL 2%     0.76%                    5.3 mV, 0.76%
+VSSPLL 2%     0.80%                    5.6 mV, 0.80%
+====== ====== ======================== ========================
+
+The memory clock buffers of section 2 did what they were for: the buffer of
+r11's worst point, clk_core_memory_3, reads 7.4 mV, and the worst memory
+buffer 10.2 mV on VDD (clk_core_memory_6) and 8.3 mV on VSS. Both misses now
+lie at BUFx24 of the tree's fourth level, as in run r10:
+
+============================ ================== ========= =============================
+Cell                         Location (um)      Drop      Row segment (um)
+============================ ================== ========= =============================
+clk_core_1_0_0_1, VDD        (235.44, 52.65)    18.5 mV   234.522 to 245.484
+clk_core_1_1_0_0, VSS        (294.30, 21.60)    19.8 mV   285.012 to 295.974
+clk_core_1_2_3_1, VDD        (225.29, 184.41)   14.2 mV   215.244 to 226.206
+============================ ================== ========= =============================
+
+Each stands in an 11 um channel between two memories, whose row segments are
+crossed by one strap (the segment of clk_core_1_0_0_1 holds the VSS strap at
+238.128 um, and its VDD strap at 245.616 um lies just past the segment's east
+end), so the buffer's rail is fed from one side about 11 um away. No spot fed
+by both nets on either side lay within the 12 um range of commit 18577b2, so
+the clock stage put these buffers on r10's column between straps of their own
+row, which does not look at the row segment. Nine cells read over 14 mV on VDD
+and two on VSS, all beside these buffers; the median cell reads 1.1 mV on
+both nets.
+
+The cause points to the next change, not made in this run: a tree buffer with
+no quiet spot in range takes a strap pair that both cross its own row segment
+(the memory buffers' rule), and where its channel holds none, it leaves the
+channel for the nearest quiet spot, or the channel's rails get a stack of the
+missing net at the macro's halo. Run r11, which moved every buffer to a quiet
+spot, passed VSS and missed VDD only at a memory buffer, but its moves of up to
+71 um cost 46 ps of insertion and 45 ps of skew.
+
+5 Project checks
+================
+
+``make signoff`` then ran the project's checks; their figures are given below
+(``check-clocks`` reads the final database with the extracted wires read back
+from SPEF, one session for each mode and corner).
+
+================================ ============ ============ ============ ========
+Figure                           SS           TT           FF           Limit
+================================ ============ ============ ============ ========
+Insertion, func, latest flop     364.6 ps     299.8 ps     268.0 ps     350 ps
+Skew, func                       61.4 ps      56.1 ps      54.7 ps      80 ps
+Memory clock pins, func, latest  346.2 ps     282.9 ps     251.8 ps     350 ps
+Insertion, shift, latest flop    381.3 ps     310.4 ps     275.7 ps     350 ps
+Skew, shift                      61.4 ps      69.3 ps      92.1 ps      80 ps
+Register clock-pin slew                       52.2 ps                   60 ps
+Reference route slew             9.3 ps       6.5 ps       5.1 ps       25 ps
+================================ ============ ============ ============ ========
+
+At SS in func the earliest flop sees the edge at 303.1 ps
+(u_trs.g_bank[3].capture[150]_reg) and the latest at 364.6 ps
+(u_despreader.wr_data[487]_reg); r11 read 424.9 ps and 121.7 ps of skew, r10
+378.4 ps and 76.3 ps. At FF in shift the APB tree's earliest flop,
+u_cfg_sync.u_sync_sreq.capture_stage_reg, sees the edge at 183.6 ps against
+275.7 ps for the latest core flop: the chain of section 3, balanced at SS,
+shrinks more than the trees at FF (DR-18).
+
+``check-layout``: SLVT 5,027 of 182,037 cells (2.8%), utilization 0.568, the
+reference route through two BUFx6f, the 1,913 reserved M7 tracks and the PLL
+keep-out and box pass; the trunk item fails, with 104.5 um of M6 and 84.3 um of
+M7 on the three trunk nets at the default 0.032 um width (DR-15).
+``check-scan`` shifts all 64 chains (29,311 flops, 457 and 458 links, 11
+lockup latches) through on the final netlist, seed pine_needle, and passes.
+``check-reset`` passes on the RTL and the gate netlist.
+
+The figures above come from the same make targets run in the clone while
+sign-off ran (``check-clocks``, ``check-layout`` and ``check-scan`` from 15:05,
+``check-reset`` from 16:27), on the same final database. ``make signoff``
+runs them again after sign-off.
+
+6 Views
+=======
+
+``make views`` built the views in the clone in 564 s and ``make check-views``
+checked them in 412 s, both from the final database while sign-off ran:
+
+- the LEF (2.7 MB): size as the die, 426 signal pins matching the layout, the
+  1,913 reserved M7 tracks open over the whole die, M1 to M7 obstructed, and
+  102, 110, 3 and 3 supply pin shapes of VDD, VSS, VDDPLL and VSSPLL at their
+  feed points: pass;
+- the timing models at SS, TT and FF: 574 slacks each against the flat block,
+  largest difference 0.0 ps in every arc type: pass; ``core_clk_out`` at 94.6
+  to 103.8 ps after the PLL pin at SS, 77.7 to 84.6 ps at TT and 68.7 to
+  74.7 ps at FF;
+- the GDS (342 MB), the netlists (23 MB and 109 MB), the SPEF (333 MB each),
+  the SDC of each mode and the PLL views, copied.
+
+7 Verdict and what stays open
+=============================
+
+Release 1.0 is not made: sign-off failed ``ir``, which ``signoff/pending`` did
+not list, so ``make signoff`` did not end with only the listed misses. The
+pending list now carries the ``ir`` row with these figures, and the project's
+rows for insertion, shift skew and trunk width. Func skew, which failed r11,
+passes at every corner.
