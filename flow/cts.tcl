@@ -298,6 +298,37 @@ proc quiet_columns {} {
 }
 set quiet_columns [quiet_columns]
 
+# The column midway between a VDD and a VSS strap that both cross the
+# row segment box (the strap's width over the segment), nearest x; empty
+# if no such pair crosses it
+proc pair_column {box x} {
+  set best ""
+  set half_strap [expr {round($::env(STRAP_WIDTH) * $::dbu) / 2}]
+  foreach left [lrange $::m9_straps 0 end-1] right [lrange $::m9_straps 1 end] {
+    lassign $left left_x left_net
+    lassign $right right_x right_net
+    if {$left_net == $right_net || $left_x + $half_strap < [$box xMin] || $right_x - $half_strap > [$box xMax]} {
+      continue
+    }
+    set column [expr {($left_x + $right_x) / 2}]
+    if {$best == "" || abs($column - $x) < abs($best - $x)} {
+      set best $column
+    }
+  }
+  return $best
+}
+
+# The row segment that holds (x, y), or empty
+proc row_box_at {x y} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x <= [$box xMax]} {
+      return $box
+    }
+  }
+  return ""
+}
+
 # A memory's clock buffer: the origin of a cell of width `width` whose
 # centre stands midway between a VDD and a VSS strap that both cross the
 # row segment holding (x, y), at the pair nearest x. A spot already
@@ -305,37 +336,22 @@ set quiet_columns [quiet_columns]
 # no such pair crosses the segment, x less half the width on row y.
 set memory_spots {}
 proc memory_spot {x y width} {
-  set height [[lindex [$::block getRows] 0] getSite]
-  set height [$height getHeight]
+  set height [[[lindex [$::block getRows] 0] getSite] getHeight]
   foreach step {0 -2 2 -4 4 -6 6} {
-    set row_y [expr {$y + $step * $height}]
-    foreach row [$::block getRows] {
-      set box [$row getBBox]
-      if {$row_y < [$box yMin] || $row_y >= [$box yMax] || $x < [$box xMin] || $x > [$box xMax]} {
-        continue
-      }
-      set best ""
-      foreach left [lrange $::m9_straps 0 end-1] right [lrange $::m9_straps 1 end] {
-        lassign $left left_x left_net
-        lassign $right right_x right_net
-        if {$left_net == $right_net || $left_x < [$box xMin] || $right_x > [$box xMax]} {
-          continue
-        }
-        set column [expr {($left_x + $right_x) / 2}]
-        if {$best == "" || abs($column - $x) < abs($best - $x)} {
-          set best $column
-        }
-      }
-      if {$best == ""} {
-        break
-      }
-      set spot [list $best [$box yMin]]
-      if {[lsearch -exact $::memory_spots $spot] >= 0} {
-        break
-      }
-      lappend ::memory_spots $spot
-      return [list [expr {$best - $width / 2}] [$box yMin]]
+    set box [row_box_at $x [expr {$y + $step * $height}]]
+    if {$box == ""} {
+      continue
     }
+    set best [pair_column $box $x]
+    if {$best == ""} {
+      continue
+    }
+    set spot [list $best [$box yMin]]
+    if {[lsearch -exact $::memory_spots $spot] >= 0} {
+      continue
+    }
+    lappend ::memory_spots $spot
+    return [list [expr {$best - $width / 2}] [$box yMin]]
   }
   incr ::memory_off_column
   return [list [expr {$x - $width / 2}] $y]
@@ -502,12 +518,26 @@ proc quiet_spot {x y cell} {
   set half [expr {[[find_master $cell] getWidth] / 2}]
   if {$best_distance > $::env(QUIET_SPOT_RANGE) * $::dbu} {
     incr ::far_from_spots
-    return [list [quiet_x $x $cell] [expr {round($y)}]]
+    set box [row_box_at $x $y]
+    if {$box == ""} {
+      return [list [quiet_x $x $cell] [expr {round($y)}]]
+    }
+    set column [pair_column $box $x]
+    if {$column != ""} {
+      return [list [expr {$column - $half}] [$box yMin]]
+    }
+    # No strap pair crosses this segment, as in the channels between
+    # memories: the nearest quiet spot, however far
+    incr ::left_channels
+    lassign $best sx sy
+    puts [format "cts: a %s leaves its row segment for a quiet spot %.1f um away" $cell [expr {$best_distance / double($::dbu)}]]
+    return [list [expr {$sx - $half}] $sy]
   }
   lassign $best sx sy
   return [list [expr {$sx - $half}] $sy]
 }
 set far_from_spots 0
+set left_channels 0
 
 proc tree_level {parent_net points levels prefix} {
   if {[llength $levels] == 0} {
@@ -540,8 +570,9 @@ proc build_tree {root_net prefix levels} {
   }
   set ::tree_buffers 0
   set ::far_from_spots 0
+  set ::left_channels 0
   tree_level $root_net $points $levels $prefix
-  puts "cts: $prefix tree of $::tree_buffers buffers over [llength $points] leaf drivers, $::far_from_spots beyond $::env(QUIET_SPOT_RANGE) um of a quiet spot"
+  puts "cts: $prefix tree of $::tree_buffers buffers over [llength $points] leaf drivers, $::far_from_spots beyond $::env(QUIET_SPOT_RANGE) um of a quiet spot, $::left_channels of them moved out of a segment with no strap pair"
 }
 
 build_tree $tap_net core $::env(TREE_LEVELS)
