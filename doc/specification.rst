@@ -519,7 +519,10 @@ between straps on its own row. In run r13 two such BUFx24 in the 11 um
 channels between the south memories, whose row segments hold one strap of
 one net and end at a macro's halo, read 18.5 mV on VDD (2.64%) and 19.8 mV on
 VSS (2.82%), and the drop stays an open item (runs/r13_release.rst,
-section 4).
+section 4). Commit 694e07b puts such a buffer on the column between a
+VDD and a VSS strap that both cross its own row segment; at the tree stage on
+r13's placement every buffer finds one, with the latest flop at 421.6 ps and a
+spread of 78.0 ps on placement wires. It has not been routed.
 
 Sign-off reads M8 and M9 at 0.40 ohm/sq, which adds up to a fifth to the
 mesh shares (about 1 mV). The PLL's own pair carries 7.1 mA from one bump

@@ -227,7 +227,8 @@ row, which does not look at the row segment. Nine cells read over 14 mV on VDD
 and two on VSS, all beside these buffers; the median cell reads 1.1 mV on
 both nets.
 
-The cause points to the next change, not made in this run: a tree buffer with
+The cause points to the next change, not made in this run (commit 694e07b
+makes its first part, judged at the tree stage only): a tree buffer with
 no quiet spot in range takes a strap pair that both cross its own row segment
 (the memory buffers' rule), and where its channel holds none, it leaves the
 channel for the nearest quiet spot, or the channel's rails get a stack of the
