@@ -271,10 +271,14 @@ M7 on the three trunk nets at the default 0.032 um width (DR-15).
 lockup latches) through on the final netlist, seed pine_needle, and passes.
 ``check-reset`` passes on the RTL and the gate netlist.
 
-The figures above come from the same make targets run in the clone while
-sign-off ran (``check-clocks``, ``check-layout`` and ``check-scan`` from 15:05,
-``check-reset`` from 16:27), on the same final database. ``make signoff``
-runs them again after sign-off.
+The figures above were first read from the same make targets run in the clone
+while sign-off ran (``check-clocks``, ``check-layout`` and ``check-scan`` from
+15:05, ``check-reset`` from 16:27), on the same final database. ``make
+signoff`` then ran all four after sign-off and printed the same figures and
+misses: insertion at SS in both modes, shift skew at FF and the trunk width
+fail, scan and reset pass. It ended at 17:38 UTC with exit status 2 after
+19,572 s (5 h 26 min), and the ``make views`` that followed found the views
+of section 6 up to date.
 
 6 Views
 =======
