@@ -543,8 +543,12 @@ corner with OpenROAD's power-grid analysis, fed at the same bump points.
 Logic power is vectorless: every net toggles at 0.27 of its clock's
 rate, which gives about the 58.6 mW above. Before the clock tree is
 built, the switching power of each clock net of over 1,000 pins is moved
-from its root cell to its registers. The check fails on a net that
-cannot be analysed and on a drop above the limit.
+from its root cell to its registers. The check first connects every
+cell to its supply nets by the grid's rules, in its own session, and fails
+on a supply pin left on no net, on a net that cannot be analysed and on a
+drop above the limit. Up to commit 3d97e0d it did not connect them, so the
+cells added after the grid (18,920 supply pins on r13's placement) drew no
+current in its figures (runs/r13_release.rst, section 4).
 
 8 Timing budget
 ===============

@@ -15,6 +15,27 @@ if {[info exists ::env(CHECK_DB)]} {
 read_db $database
 set block [ord::get_db_block]
 
+# Cells that the stages add after the power grid (placement buffers,
+# clock and repair buffers) reach their supply nets only at the final
+# stage's global_connect, so the analysis connects them here, by the
+# grid's rules stored in the database, without writing it back. Every
+# supply pin must then be on a net: a cell left off its rails draws no
+# current in the analysis, and its drop would be left out unseen, as it
+# was up to commit 3d97e0d (18,920 supply pins on no net in run r13's
+# placed database, 23,962 after its tree stage).
+global_connect
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected] > 0} {
+  error "ir: [llength $unconnected] supply pins on no net in $database, first [lrange $unconnected 0 4]"
+}
+
 # ------------------------------------------------------------------
 # Typical corner
 # ------------------------------------------------------------------

@@ -236,6 +236,36 @@ missing net at the macro's halo. Run r11, which moved every buffer to a quiet
 spot, passed VSS and missed VDD only at a memory buffer, but its moves of up to
 71 um cost 46 ps of insertion and 45 ps of skew.
 
+After the run, ``make ir`` (flow/ir.tcl, OpenROAD's analysis at TT with a
+vectorless activity of 0.27, fed at the same bump points) was found to leave
+out every cell added after the power grid: the stages connect them to VDD and
+VSS only at the final stage's ``global_connect``, and the analysis took their
+unconnected supply pins as drawing no current. A new check in ir.tcl stops
+with an error on any supply pin on no net, and failed on r13's placed
+database (18,920 pins) and on its tree-stage database (23,962 pins); ir.tcl
+now runs ``global_connect`` in its own session first and then passes that
+check. Every earlier ``make ir`` figure (grid variants, specification
+section 7.4) therefore left those cells out. Its figures on r13's databases,
+and on the tree of commit 694e07b built on r13's placement, are given below.
+
+========================== =============== =============== ============================
+Database                   VDD worst       VSS worst       Tree buffers of this section
+========================== =============== =============== ============================
+r13 placement              9.46 mV         6.79 mV         n/a
+r13 tree stage             13.40 mV        10.30 mV        11.9, 6.1, 9.7 mV VDD;
+                                                           7.7, 10.3, 5.4 mV VSS
+694e07b tree stage         13.40 mV        9.83 mV         11.9, 5.5, 6.9 mV VDD;
+                                                           7.7, 8.0, 6.8 mV VSS
+========================== =============== =============== ============================
+
+The three buffers are taken in the order of the table above. The estimate
+reads lower than sign-off (11.9 against 18.5 mV at clk_core_1_0_0_1) but
+ranks them alike. Commit 694e07b moves clk_core_1_1_0_0 and clk_core_1_2_3_1
+onto strap-pair columns and lowers them; clk_core_1_0_0_1 keeps its place,
+since the tree stage counted it as standing on a quiet spot within range, so
+its spot or the legalization that followed put it at the west end of its
+channel segment. That has not been traced yet.
+
 5 Project checks
 ================
 
