@@ -86,6 +86,9 @@ Known weaknesses:
   stacks' M7 islands are under the kit's minimum area (DR-21).
 - Sign-off's DRC samples 206 of the die's 1,026 windows in each run.
 - 675 of rtl's 92,549 compare points rest on 20,000 random cycles, not a proof.
+- `make ir` left out every cell added after the power grid until commit
+  db48c1d (18,920 supply pins on r13's placement), so its earlier figures for
+  the grid variants read low; sign-off's `ir` was not affected.
 
 ## Use
 
