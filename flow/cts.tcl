@@ -279,38 +279,25 @@ proc m9_straps {} {
   return $straps
 }
 
-# The columns midway between a VDD and a VSS strap (run r10's rule): a
-# tree buffer too far from a quiet spot keeps its row and moves along
-# it to the nearest column, and a memory's clock buffer to the nearest
-# column inside its channel.
-proc quiet_columns {} {
-  set straps [m9_straps]
+# The columns midway between a VDD and a VSS strap that both cross the
+# row segment box (the strap's width over the segment)
+proc pair_columns {box} {
   set columns {}
-  foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
-    if {[lindex $left 1] != [lindex $right 1]} {
-      lappend columns [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
-    }
-  }
-  if {[llength $columns] == 0} {
-    error "cts: no pair of VDD and VSS straps on M9"
-  }
-  return $columns
-}
-set quiet_columns [quiet_columns]
-
-# The column midway between a VDD and a VSS strap that both cross the
-# row segment box (the strap's width over the segment), nearest x; empty
-# if no such pair crosses it
-proc pair_column {box x} {
-  set best ""
   set half_strap [expr {round($::env(STRAP_WIDTH) * $::dbu) / 2}]
   foreach left [lrange $::m9_straps 0 end-1] right [lrange $::m9_straps 1 end] {
     lassign $left left_x left_net
     lassign $right right_x right_net
-    if {$left_net == $right_net || $left_x + $half_strap < [$box xMin] || $right_x - $half_strap > [$box xMax]} {
-      continue
+    if {$left_net != $right_net && $left_x + $half_strap >= [$box xMin] && $right_x - $half_strap <= [$box xMax]} {
+      lappend columns [expr {($left_x + $right_x) / 2}]
     }
-    set column [expr {($left_x + $right_x) / 2}]
+  }
+  return $columns
+}
+
+# Of those, the one nearest x; empty if no such pair crosses the segment
+proc pair_column {box x} {
+  set best ""
+  foreach column [pair_columns $box] {
     if {$best == "" || abs($column - $x) < abs($best - $x)} {
       set best $column
     }
@@ -486,18 +473,6 @@ proc quiet_spots {} {
 }
 set quiet_spots [quiet_spots]
 
-# The column nearest x, less half the cell's width so that the cell's
-# centre stands on it
-proc quiet_x {x cell} {
-  set best [lindex $::quiet_columns 0]
-  foreach column $::quiet_columns {
-    if {abs($column - $x) < abs($best - $x)} {
-      set best $column
-    }
-  }
-  return [expr {$best - [[find_master $cell] getWidth] / 2}]
-}
-
 # The spot nearest (x, y), as the origin of a cell whose centre stands
 # on it. A spot farther than QUIET_SPOT_RANGE um is not taken, and the
 # buffer stays at (x, y): in run r11, with no range, 16 of the 170 tree
@@ -520,7 +495,14 @@ proc quiet_spot {x y cell} {
     incr ::far_from_spots
     set box [row_box_at $x $y]
     if {$box == ""} {
-      return [list [quiet_x $x $cell] [expr {round($y)}]]
+      # The centre lies over a memory or its halo. On r13's placement
+      # eight such buffers took the nearest column between straps at a
+      # y with no row, and the legalizer moved them 3.6 to 19.8 um;
+      # clk_core_1_0_0_1 landed at the west end of a channel's row
+      # segment fed from one side, where r13 read its worst VDD drop.
+      # They take the nearest free pair spot instead.
+      incr ::off_rows
+      return [nearest_pair_spot $x $y $cell]
     }
     set column [pair_column $box $x]
     if {$column != ""} {
@@ -538,6 +520,58 @@ proc quiet_spot {x y cell} {
 }
 set far_from_spots 0
 set left_channels 0
+
+# Every spot midway between a VDD and a VSS strap that both cross a row
+# segment (pair_column's rule), with room for the widest tree buffer
+# inside the segment, as {x y}
+proc pair_spots {} {
+  set room 0
+  foreach level $::env(TREE_LEVELS) {
+    if {![string is integer -strict $level]} {
+      set room [expr {max($room, [[find_master $level] getWidth])}]
+    }
+  }
+  set spots {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    foreach column [pair_columns $box] {
+      if {$column - $room / 2 >= [$box xMin] && $column + $room / 2 <= [$box xMax]} {
+        lappend spots [list $column [$box yMin]]
+      }
+    }
+  }
+  if {[llength $spots] == 0} {
+    error "cts: no row segment crossed by a VDD and a VSS strap pair"
+  }
+  return $spots
+}
+set pair_spots [pair_spots]
+set taken_pair_spots {}
+
+# The nearest pair spot to (x, y) not yet given to a tree buffer, as the
+# origin of the cell
+proc nearest_pair_spot {x y cell} {
+  set best ""
+  foreach spot $::pair_spots {
+    lassign $spot sx sy
+    if {[lsearch -exact $::taken_pair_spots $spot] >= 0} {
+      continue
+    }
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best == "" || $distance < $best_distance} {
+      set best $spot
+      set best_distance $distance
+    }
+  }
+  if {$best == ""} {
+    error "cts: every pair spot is taken"
+  }
+  lappend ::taken_pair_spots $best
+  lassign $best sx sy
+  puts [format "cts: a %s centred over a memory at (%.1f, %.1f) um takes the pair spot %.1f um away" $cell \
+    [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] [expr {$best_distance / double($::dbu)}]]
+  return [list [expr {$sx - [[find_master $cell] getWidth] / 2}] $sy]
+}
 
 proc tree_level {parent_net points levels prefix} {
   if {[llength $levels] == 0} {
@@ -571,8 +605,9 @@ proc build_tree {root_net prefix levels} {
   set ::tree_buffers 0
   set ::far_from_spots 0
   set ::left_channels 0
+  set ::off_rows 0
   tree_level $root_net $points $levels $prefix
-  puts "cts: $prefix tree of $::tree_buffers buffers over [llength $points] leaf drivers, $::far_from_spots beyond $::env(QUIET_SPOT_RANGE) um of a quiet spot, $::left_channels of them moved out of a segment with no strap pair"
+  puts "cts: $prefix tree of $::tree_buffers buffers over [llength $points] leaf drivers, $::far_from_spots beyond $::env(QUIET_SPOT_RANGE) um of a quiet spot, $::left_channels of them moved out of a segment with no strap pair, $::off_rows centred over a memory"
 }
 
 build_tree $tap_net core $::env(TREE_LEVELS)
