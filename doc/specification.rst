@@ -522,7 +522,15 @@ VSS (2.82%), and the drop stays an open item (runs/r13_release.rst,
 section 4). Commit 694e07b puts such a buffer on the column between a
 VDD and a VSS strap that both cross its own row segment; at the tree stage on
 r13's placement every buffer finds one, with the latest flop at 421.6 ps and a
-spread of 78.0 ps on placement wires. It has not been routed.
+spread of 78.0 ps on placement wires. Eight tree buffers, clk_core_1_0_0_1
+among them, are centred over a memory or its halo, where no row is: they had
+taken a column at a y with no row, and the legalizer moved them 3.6 to
+19.8 um, clk_core_1_0_0_1 to the west end of a channel's row segment. Since
+commit 070a1ac each of them takes the nearest free spot midway between a VDD
+and a VSS strap that both cross a row segment with room for the cell (7.5 to
+23.3 um away); all 174 tree buffers then stand within 0.6 um of their spot,
+the latest flop is at 425.7 ps and the spread 82.2 ps (tree stage on r13's
+placement, placement wires).
 
 Sign-off reads M8 and M9 at 0.40 ohm/sq, which adds up to a fifth to the
 mesh shares (about 1 mV). The PLL's own pair carries 7.1 mA from one bump
@@ -549,6 +557,20 @@ on a supply pin left on no net, on a net that cannot be analysed and on a
 drop above the limit. Up to commit 3d97e0d it did not connect them, so the
 cells added after the grid (18,920 supply pins on r13's placement) drew no
 current in its figures (runs/r13_release.rst, section 4).
+
+The check ranks the hot spots as sign-off does but reads them low. On r13's
+final database it reads 12.3 mV on VDD and 11.2 mV on VSS, at the same two
+tree buffers where sign-off's ``ir`` read 18.5 and 19.8 mV; at the twelve
+worst tree buffers of each net sign-off reads 1.2 to 2.2 times its figure,
+and at logic cells less than it (4.2 mV where it reads 13.4 mV at the east
+end of the row at y = 86.13 um). Its vectorless activity and placement
+wires give the clock buffers less power than sign-off's workload and
+extracted wires do. By those ratios a tree buffer that this check reads
+above 6.4 mV (14 mV over 2.2) may fail sign-off. At the tree stage of commit
+070a1ac on r13's placement the check reads 7.9 mV at most at a tree buffer
+(clk_core_0_2_3_2, where r13's sign-off read 7.7 mV) and 7.2 mV at
+clk_core_1_0_0_1 (11.9 mV before), so its figures alone do not show that
+sign-off's ``ir`` passes; run r14 decides.
 
 8 Timing budget
 ===============

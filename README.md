@@ -68,9 +68,12 @@ Open, with the cause of each in `signoff/pending` and the run record:
   no spot fed by both nets' stacks within 12 um on a column between straps of
   its own row, and in the 11 um channels between the south memories that row
   segment ends at a macro's halo, so its rail is fed from one side only.
-  Commit 694e07b takes a strap pair inside the segment instead; it has been
-  judged at the clock stage only (latest flop 421.6 ps, spread 78.0 ps). The
-  memory clock buffers, which failed run r11, now read 10.2 mV at most.
+  Commit 694e07b takes a strap pair inside the segment instead, and commit
+  070a1ac gives each of the eight buffers centred over a memory, which the
+  legalizer had moved up to 20 um, the nearest free strap-pair spot; both are
+  judged at the clock stage only (latest flop 425.7 ps, spread 82.2 ps, on
+  r13's placement). The memory clock buffers, which failed run r11, now read
+  10.2 mV at most.
 - Clock insertion at SS: the trunk and four tree levels cost about 300 ps
   before the leaf drivers (DR-14); 364.6 ps is the best routed figure since
   run r09's 363.2 ps.
