@@ -199,10 +199,9 @@ GRT_ADJUSTMENT     = 0.15
 GRT_ITERATIONS     = 10
 GRT_HOLD_REPAIR    = 0
 DRT_END_ITERATION  = 64
-# Delay cells, each with its nominal delay in ps at the slow corner,
-# longest first, and the most cells in all, on the APB multiplexer's
-# test input (ECO)
-TEST_CLOCK_DELAY   = HB4xp67_ASAP7_75t_R 80 HB1xp67_ASAP7_75t_R 25
+# Delay cells, longest first, and the most cells in all, on the APB
+# multiplexer's test input (test_clock_balance.tcl)
+TEST_CLOCK_DELAY   = HB4xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL
 TEST_CLOCK_CELLS   = 12
 # Buffer at each port that switches and has none (ECO); clock inputs
 # are the clock tree's

@@ -49,36 +49,68 @@ proc clock_sinks_below {net} {
   return $sinks
 }
 
-proc mean_arrival {pin_names} {
-  set sum 0.0
-  set count 0
+# The earliest and latest clock arrival over the sinks. With the slow
+# and the fast corner loaded, the late arrival is the slow corner's and
+# the early one the fast corner's.
+proc arrival_window {pin_names side} {
+  set low ""
+  set high ""
   foreach name $pin_names {
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
       continue
     }
-    set value [get_property $pin arrival_max_rise]
-    if {[string is double -strict $value] && abs($value) < 1e6} {
-      set sum [expr {$sum + $value}]
-      incr count
+    set value [get_property $pin arrival_${side}_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      continue
+    }
+    if {$low == "" || $value < $low} {
+      set low $value
+    }
+    if {$high == "" || $value > $high} {
+      set high $value
     }
   }
-  if {$count == 0} {
-    error "test_clock_balance: no clock arrival at any of [llength $pin_names] sinks"
+  if {$low == ""} {
+    error "test_clock_balance: no $side clock arrival at any of [llength $pin_names] sinks"
   }
-  return [list [expr {$sum / $count}] $count]
+  return [list $low $high]
+}
+
+# How far the APB tree's arrivals reach beyond the core tree's, at the
+# slow corner (late arrivals) and the fast corner (early arrivals): the
+# larger overshoot at either corner, and whether the APB tree is early
+# or late there. The overshoot is negative when the APB window lies
+# inside the core window at both.
+proc apb_overshoot {core_windows apb_sinks} {
+  set worst ""
+  foreach side {max min} {
+    lassign [dict get $core_windows $side] core_low core_high
+    lassign [arrival_window $apb_sinks $side] apb_low apb_high
+    foreach value [list [expr {$core_low - $apb_low}] [expr {$apb_high - $core_high}]] way {early late} {
+      if {$worst == "" || $value > $worst} {
+        set worst $value
+        set worst_way $way
+      }
+    }
+  }
+  return [list $worst $worst_way]
 }
 
 # Balance the APB tree to the core tree in the mode now loaded (shift),
-# with a chain of delay cells. cells is a list of pairs of a cell and
-# its nominal delay in ps, longest first. A cell of a longer type is
-# added while the gap left is at least its delay (the nominal one for
-# its first, then the last one measured), so that it never overshoots;
-# the shortest type, last in the list, is added while the gap left is
-# at least half its delay, so the chain ends within half a short cell
-# of the gap. (In run r10 the half rule on the long type overshot by
-# 41 ps with three HB4xp67 where two and two HB1xp67 fitted.) At most
-# max_cells are added in all.
+# with a chain of delay cells between test_clk and the APB multiplexer's
+# test input. Run r13 balanced the APB tree's mean arrival to the core
+# tree's at the slow corner alone, with RVT delay cells: at the fast
+# corner those shrink to about half (HB4xp67: 0.51 of their slow delay),
+# and the wire-laden core tree only to about 0.75, so the APB registers
+# clocked 92.1 ps before the latest core register there (design review
+# DR-18). The chain is now sized on both corners: a cell is kept only if
+# it lowers the APB tree's overshoot of the core tree's window at the
+# worse corner (apb_overshoot) and, for all but the shortest type, leaves
+# the APB tree early there, so that the short cells finish the balance;
+# else it is taken out again, and the next, shorter type is tried. cells
+# lists the delay cells, longest first; at most max_cells are added in
+# all.
 proc balance_test_clock {core_mux apb_mux cells max_cells} {
   set block [ord::get_db_block]
   set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -87,41 +119,62 @@ proc balance_test_clock {core_mux apb_mux cells max_cells} {
       error "test_clock_balance: no instance $name"
     }
   }
-  if {[llength $cells] == 0 || [llength $cells] % 2 != 0} {
-    error "test_clock_balance: cells must be pairs of a cell and its delay, not '$cells'"
+  if {[llength $cells] == 0} {
+    error "test_clock_balance: no delay cells"
   }
   set core_inst [$block findInst $core_mux]
   set apb_inst  [$block findInst $apb_mux]
   set core_sinks [clock_sinks_below [[$core_inst findITerm Y] getNet]]
   set apb_sinks  [clock_sinks_below [[$apb_inst findITerm Y] getNet]]
-  lassign [mean_arrival $core_sinks] core_mean core_count
-  lassign [mean_arrival $apb_sinks]  apb_mean  apb_count
-  set target [expr {$core_mean - $apb_mean}]
-  puts [format "test_clock_balance: core tree %d flops, mean arrival %.1f ps; APB tree %d flops, %.1f ps; gap %.1f ps" \
-    $core_count $core_mean $apb_count $apb_mean $target]
+  set core_windows [dict create]
+  foreach side {max min} {
+    dict set core_windows $side [arrival_window $core_sinks $side]
+  }
+  lassign [apb_overshoot $core_windows $apb_sinks] overshoot way
+  puts [format "test_clock_balance: core tree %d flops, %.1f to %.1f ps late (slow), %.1f to %.1f ps early (fast); APB tree %d flops; overshoot %.1f ps, %s" \
+    [llength $core_sinks] {*}[dict get $core_windows max] {*}[dict get $core_windows min] [llength $apb_sinks] $overshoot $way]
 
   set test_pin  [get_pins $apb_mux/B1]
-  set start     [get_property $test_pin arrival_max_rise]
   lassign [$apb_inst getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set added 0
-  set delay 0.0
   set used {}
-  set types [expr {[llength $cells] / 2}]
-  set type 0
-  foreach {delay_cell step} $cells {
+  set last [lindex $cells end]
+  foreach delay_cell $cells {
     if {[[ord::get_db] findMaster $delay_cell] == "NULL"} {
       error "test_clock_balance: no cell $delay_cell"
     }
-    incr type
-    set share [expr {$type == $types ? 0.5 : 1.0}]
     set of_type 0
-    while {$added < $max_cells && $target - $delay >= $step * $share} {
+    while {$added < $max_cells} {
+      set driver_net [get_nets -of_objects $test_pin]
       insert_buffer -buffer_cell $delay_cell -load_pins [list $test_pin] -location $location \
         -buffer_name test_clk_apb_delay_$added -net_name test_clk_apb_delay_net_$added
-      set now   [get_property $test_pin arrival_max_rise]
-      set step  [expr {$now - $start - $delay}]
-      set delay [expr {$now - $start}]
+      lassign [apb_overshoot $core_windows $apb_sinks] now now_way
+      if {$now >= $overshoot || ($delay_cell != $last && $now_way == "late")} {
+        # No gain: the cell is taken out and B1 joined to its input again.
+        # insert_buffer appends a number to the names of the cell and the
+        # net, so both are taken from the pin.
+        set new_net [[$apb_inst findITerm B1] getNet]
+        set new_cell ""
+        foreach iterm [$new_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set new_cell [[$iterm getInst] getName]
+          }
+        }
+        if {![string match test_clk_apb_delay_* $new_cell]} {
+          error "test_clock_balance: $apb_mux/B1 is not driven by a delay cell, but by '$new_cell'"
+        }
+        disconnect_pin [$new_net getName] $test_pin
+        delete_instance $new_cell
+        delete_net [$new_net getName]
+        connect_pin [get_full_name $driver_net] $test_pin
+        if {[$block findInst $new_cell] != "NULL" || [[[$apb_inst findITerm B1] getNet] getName] != [get_full_name $driver_net]} {
+          error "test_clock_balance: $new_cell not taken out before $apb_mux/B1"
+        }
+        break
+      }
+      set overshoot $now
+      set way $now_way
       incr added
       incr of_type
     }
@@ -130,6 +183,10 @@ proc balance_test_clock {core_mux apb_mux cells max_cells} {
   if {$added == $max_cells} {
     puts "test_clock_balance: stopped at the limit of $max_cells cells"
   }
-  puts [format "test_clock_balance: %s, %.1f ps of delay against a gap of %.1f ps" $used $delay $target]
+  foreach side {max min} corner {slow fast} {
+    lassign [arrival_window $apb_sinks $side] low high
+    puts [format "test_clock_balance: APB tree %.1f to %.1f ps at the %s corner" $low $high $corner]
+  }
+  puts [format "test_clock_balance: %s, overshoot %.1f ps, %s" $used $overshoot $way]
   return $added
 }
