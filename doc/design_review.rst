@@ -108,8 +108,10 @@ DR-17 high     Shift SDC held scan_en at the port,  The flow's shift timing and 
                edge and 80% of the registers were   select pins; resets held released      its rising edge
                untimed in the flow's shift repair   (specification, 4.3)
 DR-18 low-med  Shift balance holds at SS only: the  Lockup latch at each chain's crossing  ``check-clocks`` in shift at   92 ps FF,
-               RVT delay cells leave the APB tree   between the trees                      FF; ``check-scan``             61 ps SS
-               68 ps early at FF                                                                                          (r13)
+               RVT delay cells leave the APB tree   between the trees; chain sized on      FF; ``check-scan``             61 ps SS
+               68 ps early at FF                    both corners with SLVT cells                                          (r13); 79.2
+                                                    (603bd4e)                                                             ps FF at
+                                                                                                                          clock stage
 DR-19 high     The two PLL bumps, centred on the    Bump sites on the chip's bump grid     ``ir`` with feed points at     open
                PLL's straps, are 16 um pads 3.1 um  with the PLL straps carried to them    buildable sites
                apart; the PLL budget of 6 mV has

@@ -232,10 +232,11 @@ At the port, the scan_en constant also reaches the clock gates' test enable,
 where OpenSTA then gives the gate's output no rising edge and leaves the gated
 registers (80% of them) untimed. The flow's own shift-mode timing and repair,
 and the clock check, therefore move that constant to the scan flops' select
-pins, where it has the same effect on the data paths. The delay that balances
-the two trees in shift mode is set at the slow corner; the cells that make it
-are RVT and scale differently from the SLVT tree, so the APB tree arrives about
-70 ps early at the fast corner.
+pins, where it has the same effect on the data paths. In release 1.0 the
+delay that balances the two trees in shift mode is set at the slow corner; the
+cells that make it are RVT and scale differently from the SLVT tree, so the
+APB tree arrives about 70 ps early at the fast corner (section 6.1 gives the
+later balance on both corners).
 
 In shift mode test_clk reaches the APB registers and the core registers
 through two clock trees, which differ by their skew. Each chain therefore holds
@@ -355,6 +356,21 @@ tree about 60 ps later than extraction does (run r10), so the timing ECO on the
 routed database takes the chain out and builds it again on the extracted wires
 (flow/eco_shift.tcl); longer delay cells are added only while they do not
 overshoot the gap, and the shortest trims it to within half its delay.
+
+That balance, of the mean arrivals at the slow corner with RVT delay cells, is
+the one of release 1.0 (run r14). RVT HB4xp67 keeps 0.51 of its slow delay at
+the fast corner and the wire-laden core tree about 0.75, so the APB tree
+arrives early at FF (92.1 ps of shift skew in run r13, DR-18). Since commit
+603bd4e the chain is sized on both corners, with SLVT delay cells
+(HB4xp67 keeps 0.61): each cell is kept only if it lowers the larger overshoot
+of the APB tree's arrivals beyond the core tree's window, late arrivals at the
+slow corner and early ones at the fast corner, and a long cell only while the
+APB tree is still early at the worse corner (flow/test_clock_balance.tcl). At
+the clock stage on r13's placement (placement wires, without hold repair),
+``check-clocks`` in shift reads skew 83.1 ps at SS, 75.9 ps at TT and 79.2 ps
+at FF, against 82.2, 94.9 and 124.2 ps with the mean balance; the core tree
+alone spans 82.2 ps at SS there. With hold repair the stage adds 13,511 hold
+buffers against 13,442. It has not been routed.
 
 6.2 Budget
 ----------

@@ -78,7 +78,10 @@ Open, with the cause of each in `signoff/pending` and the run record:
   before the leaf drivers (DR-14); 364.6 ps is the best routed figure since
   run r09's 363.2 ps.
 - Shift skew at FF: the test clock's RVT delay chain is balanced at SS and
-  leaves the APB tree early at FF (DR-18).
+  leaves the APB tree early at FF (DR-18). Commit 603bd4e sizes the chain on
+  both corners with SLVT delay cells; at the clock stage on r13's placement it
+  reads 83.1, 75.9 and 79.2 ps at SS, TT and FF (82.2, 94.9 and 124.2 ps
+  before), not yet routed.
 - Trunk width: the grid's stacks leave no room for the planned 0.160 um M6
   trunk (DR-15).
 
