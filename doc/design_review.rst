@@ -57,8 +57,10 @@ DR-11 medium   Double-width trunk on M6 or M7       M6 at 0.160 um with extra sp
 DR-12 med-high RVT trunk and mux cost 136 ps        LVT or SLVT trunk; 135 ps trunk and    insertion and skew script at   fails at SS:
                against 100; total insertion 341     215 ps tree; slow corner binds         every corner                   363 ps,
                of 350 ps                                                                                                  70 ps (r09)
-DR-13 medium   No straps on M3 to M7: rail drop     M9 pitch 15 um per net, multi-cut      signoff ir on the first full   VDD 2.09%
-               about 18 mV at a 50 um pitch         vias, set by the first IR result       run, with bump feed points     (r09)
+DR-13 medium   No straps on M3 to M7: rail drop     M9 pitch 15 um per net, multi-cut      signoff ir on the first full   passes:
+               about 18 mV at a 50 um pitch         vias, set by the first IR result       run, with bump feed points     VDD 1.84%,
+                                                                                                                          VSS 1.81%
+                                                                                                                          (r14)
 RC-1  high     core_clk exists only inside the      Core clock output port                 integration notes; SDC; bench  port built
                block, so neighbours cannot time     ``core_clk_out`` after the test mux;   clocks its stream drivers from
                the RE and result ports              neighbours match its arrival           ``core_clk_out``
@@ -93,31 +95,32 @@ of writing, and section 2 gives the runs.
 ===== ======== ==================================== ====================================== ============================== ==========
 ID    Severity Failing case                         Fix                                    Covered by                     Status
 ===== ======== ==================================== ====================================== ============================== ==========
-DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  365 ps (r13)
+DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  369 ps (r14)
                reads 411 ps at SS against a budget  the tap net's 167 um and slew get a    routed, extracted layout
                of 335 ps; even all-M6 wiring reads  row of their own; M7 at 12.5 ohm/um,
                about 356 ps                         not half of M5
 DR-15 high     A 0.160 um M6 trunk cannot pass the  Trunk and upper levels keep double     ``check-layout`` trunk item    fails by
                grid's stack pads: 0.216 um between  spacing at M6's default width; the     (M6 width 0.160 um)            design
                the nets, 0.304 um needed            planned width stays an open item
-DR-16 med-high Skew 85 ps at SS: tap halves 17.5    Leaf loads and level wire lengths      ``check-clocks`` skew at SS    61 ps,
+DR-16 med-high Skew 85 ps at SS: tap halves 17.5    Leaf loads and level wire lengths      ``check-clocks`` skew at SS    66 ps,
                ps apart, level wires 9 to 65 um,    to balance; a one-register gate clone
-               one-register clones 33 ps early      is the early end                                                      passes (r13)
+               one-register clones 33 ps early      is the early end                                                      passes (r14)
 DR-17 high     Shift SDC held scan_en at the port,  The flow's shift timing and the clock  ``check-clocks`` in shift:     fixed in
                so the clock gates passed no rising  check hold it at the scan flops'       every register measured on     the flow
                edge and 80% of the registers were   select pins; resets held released      its rising edge
                untimed in the flow's shift repair   (specification, 4.3)
-DR-18 low-med  Shift balance holds at SS only: the  Lockup latch at each chain's crossing  ``check-clocks`` in shift at   92 ps FF,
-               RVT delay cells leave the APB tree   between the trees; chain sized on      FF; ``check-scan``             61 ps SS
-               68 ps early at FF                    both corners with SLVT cells                                          (r13); 79.2
+DR-18 low-med  Shift balance holds at SS only: the  Lockup latch at each chain's crossing  ``check-clocks`` in shift at   98 ps FF,
+               RVT delay cells leave the APB tree   between the trees; chain sized on      FF; ``check-scan``             66 ps SS
+               68 ps early at FF                    both corners with SLVT cells                                          (r14); 79.2
                                                     (603bd4e)                                                             ps FF at
                                                                                                                           clock stage
 DR-19 high     The two PLL bumps, centred on the    Bump sites on the chip's bump grid     ``ir`` with feed points at     open
                PLL's straps, are 16 um pads 3.1 um  with the PLL straps carried to them    buildable sites
                apart; the PLL budget of 6 mV has
                no derivation
-DR-20 medium   A memory supply pin lies up to       Budget row at 15 um: 5.0 mV, memory    ``make ir`` worst memory node; open
-               15 um from its stack, not 7.5 um     path 10.3 mV, margin 3.7 mV            ``signoff`` ir
+DR-20 medium   A memory supply pin lies up to       Budget row at 15 um: 5.0 mV, memory    ``make ir`` worst memory node; passes,
+               15 um from its stack, not 7.5 um     path 10.3 mV, margin 3.7 mV            ``signoff`` ir                 12.9 mV
+                                                                                                                          (r14)
 DR-21 medium   Each stacked V6 and V7 cut leaves an Stack shapes to the kit's minimum      ``signoff`` drc over the whole open
                M7 island of 32 x 54 nm, under M7's  area                                   die
                minimum area; 64,704 of them
@@ -143,13 +146,23 @@ any of them), and the M9, M8 and via spacings against the kit's rules.
 2 Status of the covering runs
 =============================
 
-Run r13 (``runs/r13_release.rst``) is the release run, ``make signoff`` in a
-fresh clone of commit e155f94: each tree buffer takes a spot between both
-supplies' stacks only within 12 um of its loads, and r10's column between
-straps otherwise. On its routed, extracted layout ``check-clocks`` reads
-insertion 364.6 ps at SS, 299.8 ps at TT and 268.0 ps at FF, func skew 61.4,
-56.1 and 54.7 ps (DR-16 passes), register clock pins at most 52.2 ps at TT,
-and shift skew 61.4, 69.3 and 92.1 ps (DR-14 and DR-18 stay open). Run r11
+Run r14 (``runs/r14_release.rst``) is the release run of release 1.0,
+``make signoff`` in a fresh clone of commit 070a1ac: each tree buffer takes a
+spot between both supplies' stacks within 12 um of its loads, else a strap
+pair that crosses its own row segment, and a buffer centred over a memory the
+nearest free strap-pair spot. Sign-off's ``ir`` passes, 1.84% on VDD at a
+memory supply pin (DR-20) and 1.81% on VSS at a tree buffer (DR-13). On its
+routed, extracted layout ``check-clocks`` reads insertion 369.0 ps at SS,
+304.9 ps at TT and 273.6 ps at FF, func skew 66.4, 61.1 and 60.1 ps (DR-16
+passes), register clock pins at most 54.8 ps at TT, and shift skew 66.4, 74.4
+and 97.7 ps (DR-14 and DR-18 stay open). Commit 603bd4e, after the release,
+sizes the shift chain on both corners (DR-18); at the clock stage on r13's
+placement it reads shift skew 83.1, 75.9 and 79.2 ps, not yet routed.
+
+Run r13 (``runs/r13_release.rst``, commit e155f94) took r10's column between
+straps for a buffer beyond the 12 um range and failed ``ir`` at two such
+buffers (2.64% on VDD, 2.82% on VSS); it read insertion 364.6 ps and func
+skew 61.4 ps at SS, and shift skew 92.1 ps at FF. Run r11
 (flow of commit 73c51df, ``runs/r11_rebuild.rst``) had moved each tree buffer
 to such a spot up to 71 um from its loads' centre and read 424.9 ps of
 insertion and 121.7 ps of skew at SS. Run r10 (flow of commit b5c11a7) read

@@ -75,8 +75,8 @@ fails when a pin shape differs from the layout, when a shape covers a reserved
 lane, or when the slack of any arc type differs by more than 2 ps.
 
 The views of release 1.0 were built by ``make views`` in the clone of the
-release run r13 (commit e155f94) from its final database, and checked there by
-``make check-views``, as given below (Run r13 record, section 6).
+release run r14 (commit 070a1ac) from its final database, and checked there by
+``make check-views``, as given below (Run r14 record, section 6).
 
 =============================== =========== =============================================
 View                            Size        Check
@@ -92,7 +92,7 @@ pinedale_csi_physical.v         109 MB      not checked by the project
 pinedale_csi_{ss,tt,ff}.spef    333 MB each one extraction
 =============================== =========== =============================================
 
-The models place the ``core_clk_out`` edge 94.6 to 103.8 ps after the PLL pin
+The models place the ``core_clk_out`` edge 94.6 to 103.7 ps after the PLL pin
 at SS, 77.7 to 84.6 ps at TT and 68.7 to 74.7 ps at FF.
 
 2 Placement and orientation
@@ -161,7 +161,7 @@ The chip may route one M7 wire of the default width along each reserved track,
 over the full height of the block. Nothing of the block is drawn on a reserved
 track, and its wires on the neighbouring tracks keep the M7 spacing to it.
 ``check-layout`` checks the reserved tracks on the routed wires (Verification
-Plan, section 5), and the release run r13 passes that item: 1,913 of the
+Plan, section 5), and the release run r14 passes that item: 1,913 of the
 5,738 M7 tracks reserved, no signal or power shape on them.
 
 The LEF abstract leaves each reserved track open over the full height of the
@@ -237,17 +237,18 @@ The measured drop of each net is given below.
 ====== ====== ============================== ============
 Net    Limit  Sign-off ``ir``                State
 ====== ====== ============================== ============
-VDD    2%     2.64%, 18.5 mV (run r13)       over
-VSS    2%     2.82%, 19.8 mV (run r13)       over
-VDDPLL 2%     0.76%, 5.3 mV (run r13)        met
-VSSPLL 2%     0.80%, 5.6 mV (run r13)        met
+VDD    2%     1.84%, 12.9 mV (run r14)       met
+VSS    2%     1.81%, 12.7 mV (run r14)       met
+VDDPLL 2%     0.76%, 5.3 mV (run r14)        met
+VSSPLL 2%     0.80%, 5.6 mV (run r14)        met
 ====== ====== ============================== ============
 
-In run r13 both misses lie at a BUFx24 of the fourth level of the clock tree
-in an 11 um channel between the south memories, whose rail is fed from one
-side only, while the median cell reads 1.1 mV (Run r13 record, section 4).
-The drop is an open item of the block, so the chip's budget must not yet
-count on the block's 2%.
+In run r14 the worst VDD point is a channel-store memory's supply pin and the
+worst VSS point a BUFx24 of the clock tree's fourth level, in an 11 um channel
+between the south memories; no cell reads over 14 mV, and the median cell
+reads 1.1 mV (Run r14 record, section 4). The margin to the block's 2% is
+1.1 mV on VDD and 1.3 mV on VSS, so the chip's budget should count the
+block's full 2%.
 
 6 Clocks
 ========
@@ -287,20 +288,20 @@ timing models of section 1 hold the offset between the edge at ``core_clk_out``
 and the block's registers in their arcs.
 
 The targets of the core clock tree, from the PLL output pin to every register,
-are given below with the figures of the release run r13 on its routed,
+are given below with the figures of the release run r14 on its routed,
 extracted layout (``check-clocks``; Specification, section 6.2, Plan Review,
 section 2).
 
 ============================ ============ ============== ============== ==============
-Figure                       Limit        Run r13, SS    Run r13, TT    Run r13, FF
+Figure                       Limit        Run r14, SS    Run r14, TT    Run r14, FF
 ============================ ============ ============== ============== ==============
-Insertion, latest register   350 ps       364.6 ps       299.8 ps       268.0 ps
-Skew                         80 ps        61.4 ps        56.1 ps        54.7 ps
-Register clock-pin slew      60 ps at TT                 52.2 ps
+Insertion, latest register   350 ps       369.0 ps       304.9 ps       273.6 ps
+Skew                         80 ps        66.4 ps        61.1 ps        60.1 ps
+Register clock-pin slew      60 ps at TT                 54.8 ps
 ============================ ============ ============== ============== ==============
 
-At SS the earliest register of run r13 sees the edge 303.1 ps after the PLL
-pin, and the memories' clock pins at most 346.2 ps after it (Run r13 record,
+At SS the earliest register of run r14 sees the edge 302.6 ps after the PLL
+pin, and the memories' clock pins at most 345.5 ps after it (Run r14 record,
 section 5). The insertion at SS is over its target, an open finding (Plan
 Review, DR-14).
 
@@ -309,7 +310,7 @@ Review, DR-14).
 
 ``ref_clk`` reaches the PLL reference pin through buffers only, and must
 arrive there with a transition under 25 ps (Specification, section 6.1). Run
-r13 meets this with two BUFx6f and 9.3 ps at SS (README, Targets and results).
+r14 meets this with two BUFx6f and 9.3 ps at SS (README, Targets and results).
 The reference keeps running in shift mode.
 
 6.3 APB clock
@@ -422,9 +423,9 @@ rst_n, apb_presetn  resets (section 8)                                      asyn
 A chain holds at most 500 flops (Specification, section 4.3).
 ``flow/stitch.tcl`` gives every chain the same number of flops, the total
 divided by 64 and rounded up, and leaves the remainder in the last chain. Run
-r13 has 29,311 scan flops in 64 chains of 457 and 458 links, with 11 lockup
+r14 has 29,311 scan flops in 64 chains of 457 and 458 links, with 11 lockup
 latches, and ``check-scan`` shifts every chain through on the final netlist
-(Run r13 record, section 5).
+(Run r14 record, section 5).
 
 Each chain holds its APB-tree flops first and its core flops after them. Where a
 chain passes from one tree to the other, a lockup latch (DLLx1) clocked from the
@@ -439,9 +440,9 @@ of section 7. ``test_clk`` reaches the core registers through the core tree and
 the APB registers through the APB tree, and delay cells on the test input of
 the APB multiplexer balance the APB tree to the mean arrival of the core tree
 (Specification, section 6.1). The timing ECO sets that chain on the extracted
-wires: in run r13 two HB4xp67 and one HB1xp67 give 198.4 ps against a gap of
-198.0 ps between the trees' mean arrivals at SS. On its extracted layout, run
-r13 reads a shift skew of 61.4 ps at SS, 69.3 ps at TT and 92.1 ps at FF; the
+wires: in run r14 two HB4xp67 and one HB1xp67 give 198.5 ps against a gap of
+198.4 ps between the trees' mean arrivals at SS. On its extracted layout, run
+r14 reads a shift skew of 66.4 ps at SS, 74.4 ps at TT and 97.7 ps at FF; the
 RVT delay cells shrink more than the trees at FF, so the APB tree arrives
 early there, over the 80 ps target (Plan Review, DR-18). Sign-off's shift
-timing passes at SS, TT and FF (Run r13 record, section 4).
+timing passes at SS, TT and FF (Run r14 record, section 4).

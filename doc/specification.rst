@@ -546,7 +546,12 @@ commit 070a1ac each of them takes the nearest free spot midway between a VDD
 and a VSS strap that both cross a row segment with room for the cell (7.5 to
 23.3 um away); all 174 tree buffers then stand within 0.6 um of their spot,
 the latest flop is at 425.7 ps and the spread 82.2 ps (tree stage on r13's
-placement, placement wires).
+placement, placement wires). In the release run r14 (commit 070a1ac)
+sign-off's ``ir`` reads 12.9 mV on VDD (1.84%), at the supply pin of the
+channel-store memory u_chstore.g_antenna[3].g_bank[2] as in r13, and 12.7 mV
+on VSS (1.81%), at the tree buffer clk_core_1_0_0_2; r13's three channel
+buffers read 9.0, 11.5 and 8.6 mV, and no cell reads over 14 mV
+(runs/r14_release.rst, section 4). The margins are 1.1 and 1.3 mV.
 
 Sign-off reads M8 and M9 at 0.40 ohm/sq, which adds up to a fifth to the
 mesh shares (about 1 mV). The PLL's own pair carries 7.1 mA from one bump
@@ -585,8 +590,9 @@ extracted wires do. By those ratios a tree buffer that this check reads
 above 6.4 mV (14 mV over 2.2) may fail sign-off. At the tree stage of commit
 070a1ac on r13's placement the check reads 7.9 mV at most at a tree buffer
 (clk_core_0_2_3_2, where r13's sign-off read 7.7 mV) and 7.2 mV at
-clk_core_1_0_0_1 (11.9 mV before), so its figures alone do not show that
-sign-off's ``ir`` passes; run r14 decides.
+clk_core_1_0_0_1 (11.9 mV before), so its figures alone did not show that
+sign-off's ``ir`` would pass; run r14's sign-off read 9.0 mV VDD at
+clk_core_1_0_0_1 and passed with 12.9 and 12.7 mV at worst.
 
 8 Timing budget
 ===============
@@ -636,6 +642,14 @@ ROTATION_UNITS is set to 1. The area rework that followed removed about 10%
 and left parallel work that the function needs (runs/r01_first_synthesis.rst
 and runs/r02_area_and_timing.rst). The sign-off size check allows 150,000
 cells.
+
+Release 1.0 is commit 070a1ac. Its release run r14, ``make THREADS=14
+signoff`` in a fresh clone from synthesis, ended SIGNOFF PASS on the routed
+layout, with setup +5.6 ps and hold +1.4 ps and a static drop of 1.84% on
+VDD and 1.81% on VSS; the project's checks failed only the items listed in
+``signoff/pending`` (clock insertion at SS, shift skew at FF, trunk width),
+and ``make views`` built the hand-off views (runs/r14_release.rst). The
+routed block has 182,194 cells at 56.8% utilization, 2.7% of them SLVT.
 
 The RTL is frozen at commit c68834b. The die outline of section 5.1 was set
 from that RTL. A later RTL change needs a reason from a report, a review
