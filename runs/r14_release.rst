@@ -308,3 +308,19 @@ stacks (DR-21), which sign-off's sampled drc does not flag; and the 675 of
 rtl's 92,549 compare points that rest on random cycles. Commit 603bd4e, after
 the release, sizes the shift chain on both corners (section 6.1 of the
 specification); it is judged at the clock stage only.
+
+8 After the release: the shift chain of commit 603bd4e, routed
+================================================================
+
+The ECO stages of commit 603bd4e (``eco_shift.tcl``, ``eco.tcl``,
+``eco_route.tcl``, ten threads, in a scratch build) ran on a copy of this
+run's ``8_route.odb``. The shift step rebuilt the test clock's chain on the
+extracted wires with both corners loaded as four SLVT HB4xp67 and one
+HB1xp67 (APB tree 360.1 to 377.0 ps late at SS, core 316.4 to 383.9 ps), with
+865 hold buffers against this run's 1,801; the ECO route ended clean in
+4,242 s. ``check-clocks`` on that database, with extracted wires read back
+from SPEF, reads shift skew 76.3 ps at SS, 60.2 ps at TT and 59.2 ps at FF
+(this run: 66.4, 74.4 and 97.7 ps), shift insertion 395.8 ps at SS (385.8 ps)
+at an APB register, and func insertion 368.1 ps and skew 65.8 ps at SS. The
+threshold swap, final stage and sign-off were not run on it, so it is no
+sign-off result.
