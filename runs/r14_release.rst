@@ -324,3 +324,49 @@ from SPEF, reads shift skew 76.3 ps at SS, 60.2 ps at TT and 59.2 ps at FF
 at an APB register, and func insertion 368.1 ps and skew 65.8 ps at SS. The
 threshold swap, final stage and sign-off were not run on it, so it is no
 sign-off result.
+
+9 Trials of this session that decided a change
+==============================================
+
+Each ran in a scratch build on r13's databases, with the flow at the commit
+named.
+
+``make ir`` on r13's final database (commit db48c1d's ir.tcl, six threads),
+against r13's sign-off ``ir`` at the same cells; this is why the ``ir``
+pending row was dropped only with section 2's change, and why sign-off's own
+``ir`` was run beside the whole run (section 4):
+
+========================= ==================== ==================== =====================
+Database                  VDD worst            VSS worst            Sign-off, r13
+========================= ==================== ==================== =====================
+r13 final                 12.3 mV at           11.2 mV at           18.5 and 19.8 mV at
+                          clk_core_1_0_0_1     clk_core_1_1_0_0     the same cells
+070a1ac tree stage on     13.4 mV at a logic   9.8 mV               n/a
+r13's placement           row end; 7.9 mV at
+                          most at a tree
+                          buffer
+========================= ==================== ==================== =====================
+
+At the twelve worst tree buffers of each net sign-off read 1.2 to 2.2 times
+``make ir``'s figure. The first tree-stage run stopped on a missing reports
+folder and was run again; the table gives the second.
+
+Shift-mode chain at the clock stage (``cts_shift.tcl`` on the tree of commit
+070a1ac, r13's placement, hold repair off unless stated; ``check-clocks`` in
+shift on placement wires):
+
+============================== ========== ========== ========== ===============
+Chain rule and cells           Skew SS    Skew TT    Skew FF    Chain
+============================== ========== ========== ========== ===============
+Mean at SS, RVT (r14's rule)   82.2 ps    94.9 ps    124.2 ps   2 HB4, 2 HB1
+Both corners, RVT              111.9 ps   75.9 ps    93.3 ps    3 HB4, 1 HB1
+Both corners, SLVT (603bd4e)   83.1 ps    75.9 ps    79.2 ps    5 HB4
+============================== ========== ========== ========== ===============
+
+RVT delay cells cannot place the APB tree inside the core tree's window at
+both corners, so 603bd4e takes SLVT ones. Two earlier runs of the two-corner
+rule are not in the table: they left each rejected delay cell in the
+database, disconnected at its output but loading the chain, because
+``insert_buffer`` had appended a number to the names used to remove it
+(fixed in 603bd4e before the runs above). With hold repair on, the SLVT rule
+added 13,511 hold buffers against 13,442 for r14's rule.
