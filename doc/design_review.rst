@@ -95,7 +95,7 @@ of writing, and section 2 gives the runs.
 ===== ======== ==================================== ====================================== ============================== ==========
 ID    Severity Failing case                         Fix                                    Covered by                     Status
 ===== ======== ==================================== ====================================== ============================== ==========
-DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  369 ps (r14)
+DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  368 ps (r15)
                reads 411 ps at SS against a budget  the tap net's 167 um and slew get a    routed, extracted layout
                of 335 ps; even all-M6 wiring reads  row of their own; M7 at 12.5 ohm/um,
                about 356 ps                         not half of M5
@@ -104,16 +104,15 @@ DR-15 high     A 0.160 um M6 trunk cannot pass the  Trunk and upper levels keep 
                the nets, 0.304 um needed            planned width stays an open item
 DR-16 med-high Skew 85 ps at SS: tap halves 17.5    Leaf loads and level wire lengths      ``check-clocks`` skew at SS    66 ps,
                ps apart, level wires 9 to 65 um,    to balance; a one-register gate clone
-               one-register clones 33 ps early      is the early end                                                      passes (r14)
+               one-register clones 33 ps early      is the early end                                                      passes (r15)
 DR-17 high     Shift SDC held scan_en at the port,  The flow's shift timing and the clock  ``check-clocks`` in shift:     fixed in
                so the clock gates passed no rising  check hold it at the scan flops'       every register measured on     the flow
                edge and 80% of the registers were   select pins; resets held released      its rising edge
                untimed in the flow's shift repair   (specification, 4.3)
-DR-18 low-med  Shift balance holds at SS only: the  Lockup latch at each chain's crossing  ``check-clocks`` in shift at   98 ps FF,
-               RVT delay cells leave the APB tree   between the trees; chain sized on      FF; ``check-scan``             66 ps SS
-               68 ps early at FF                    both corners with SLVT cells                                          (r14); 79.2
-                                                    (603bd4e)                                                             ps FF at
-                                                                                                                          clock stage
+DR-18 low-med  Shift balance holds at SS only: the  Lockup latch at each chain's crossing  ``check-clocks`` in shift at   passes:
+               RVT delay cells leave the APB tree   between the trees; chain sized on      FF; ``check-scan``             75 ps SS,
+               68 ps early at FF                    both corners with SLVT cells                                          60 ps FF
+                                                    (603bd4e)                                                             (r15)
 DR-19 high     The two PLL bumps, centred on the    Bump sites on the chip's bump grid     ``ir`` with feed points at     open
                PLL's straps, are 16 um pads 3.1 um  with the PLL straps carried to them    buildable sites
                apart; the PLL budget of 6 mV has
@@ -145,6 +144,18 @@ any of them), and the M9, M8 and via spacings against the kit's rules.
 
 2 Status of the covering runs
 =============================
+
+Run r15 (``runs/r15_shift_balance.rst``) is ``make signoff`` in a fresh clone
+of commit 459903b, release 1.0's flow with commit 603bd4e's shift chain, sized
+on both corners with SLVT delay cells (DR-18). On its routed, extracted layout
+``check-clocks`` reads shift skew 74.5 ps at SS, 61.1 ps at TT and 60.2 ps at
+FF, so DR-18 passes; shift insertion at SS rises to 392.4 ps at an APB
+register. Func insertion is 367.7 ps at SS, 303.9 ps at TT and 272.8 ps at FF
+(DR-14 stays open), func skew 65.5, 61.1 and 60.2 ps (DR-16 passes), register
+clock pins at most 54.6 ps at TT. Its sign-off fails ``slack`` on shift hold
+at SS (-4.4 ps, 6 endpoints) and passes ``ir``. Ten tree shapes tried at the
+clock stage on r14's placement (its record, section 6) gained at most 10.6 ps
+at the latest register in the estimate, not enough for DR-14.
 
 Run r14 (``runs/r14_release.rst``) is the release run of release 1.0,
 ``make signoff`` in a fresh clone of commit 070a1ac: each tree buffer takes a

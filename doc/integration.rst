@@ -445,4 +445,8 @@ wires: in run r14 two HB4xp67 and one HB1xp67 give 198.5 ps against a gap of
 r14 reads a shift skew of 66.4 ps at SS, 74.4 ps at TT and 97.7 ps at FF; the
 RVT delay cells shrink more than the trees at FF, so the APB tree arrives
 early there, over the 80 ps target (Plan Review, DR-18). Sign-off's shift
-timing passes at SS, TT and FF (Run r14 record, section 4).
+timing passes at SS, TT and FF (Run r14 record, section 4). The later run r15
+(commit 459903b, not a release) sizes the chain on both corners with SLVT
+delay cells and reads 74.5 ps at SS, 61.1 ps at TT and 60.2 ps at FF, with
+shift insertion at SS rising from 385.8 to 392.4 ps (Run r15 record,
+section 4); a chip built on release 1.0's views has r14's figures.

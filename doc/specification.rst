@@ -370,7 +370,12 @@ the clock stage on r13's placement (placement wires, without hold repair),
 ``check-clocks`` in shift reads skew 83.1 ps at SS, 75.9 ps at TT and 79.2 ps
 at FF, against 82.2, 94.9 and 124.2 ps with the mean balance; the core tree
 alone spans 82.2 ps at SS there. With hold repair the stage adds 13,511 hold
-buffers against 13,442. It has not been routed.
+buffers against 13,442. Run r15 (commit 459903b, runs/r15_shift_balance.rst)
+built it from synthesis: the ECO stage's chain on extracted wires is four SLVT
+HB4xp67 and one HB1xp67, with 766 hold buffers against r14's 1,801, and the
+routed, extracted layout reads shift skew 74.5 ps at SS, 61.1 ps at TT and
+60.2 ps at FF. The APB tree then arrives late at SS, where shift insertion
+rises from 385.8 to 392.4 ps.
 
 6.2 Budget
 ----------
@@ -650,6 +655,13 @@ VDD and 1.81% on VSS; the project's checks failed only the items listed in
 ``signoff/pending`` (clock insertion at SS, shift skew at FF, trunk width),
 and ``make views`` built the hand-off views (runs/r14_release.rst). The
 routed block has 182,194 cells at 56.8% utilization, 2.7% of them SLVT.
+
+Run r15, ``make THREADS=14 signoff`` in a fresh clone of commit 459903b
+(release 1.0's flow with the shift chain of commit 603bd4e), closes shift
+skew at FF (60.2 ps) but fails sign-off's ``slack`` on hold in shift at SS
+(-4.4 ps on 6 endpoints), which no flow stage after the ECO's shift step
+times (runs/r15_shift_balance.rst, section 3). It has 181,177 cells at 56.7%
+utilization, 2.8% of them SLVT.
 
 The RTL is frozen at commit c68834b. The die outline of section 5.1 was set
 from that RTL. A later RTL change needs a reason from a report, a review

@@ -1,0 +1,282 @@
+.. ==================================================================
+.. r15_shift_balance.rst
+.. Full run with the shift chain sized on both corners
+.. ==================================================================
+
+=====================================================================
+Run r15: the shift chain sized on both corners, from a fresh clone
+=====================================================================
+
+1 Run
+=====
+
+Run r15 is ``make THREADS=14 signoff`` in a fresh clone of commit 459903b,
+with an empty HOME, on the frozen RTL of commit c68834b. Every stage ran from
+synthesis, on fourteen threads; nothing was taken from an earlier build. The
+run started at 02:53 UTC.
+
+It differs from the release run r14 (``runs/r14_release.rst``, commit
+070a1ac) in one script: commit 603bd4e sizes the test clock's delay chain,
+which balances the APB tree against the core tree in shift mode, on both
+corners with SLVT delay cells (``flow/test_clock_balance.tcl``; specification,
+section 6.1). The commits between 070a1ac and 459903b change only documents
+and records besides. Synthesis, placement, the clock tree and global routing
+read as in r14, as they should on the same inputs and thread count.
+
+The stage times and peak memory are given below.
+
+============== ======== ======== ============
+Stage          Threads  Time (s) Peak (MB)
+============== ======== ======== ============
+1_synth        14       191      1,102
+2_scan         14       9        539
+3_floorplan    14       18       612
+4_pdn          14       259      1,234
+4_pdn_grid     14       101      n/a
+5_place        14       431      1,774
+6_1_tree       14       40       1,414
+6_2_shift      14       416      3,236
+6_3_repair     14       736      3,756
+7_grt          14       873      5,042
+8_route        14       3,665    26,106
+8_eco_shift    14       395      6,256
+8_eco          14       533      6,168
+8_eco_route    14       3,520    25,874
+8_eco_vt       14       350      4,589
+8_eco_vt_apply 14       9        703
+9_final        14       459      7,124
+9_gds          14       45       2,014
+============== ======== ======== ============
+
+The placement's timing reports (49 s and 40 s) are not in the table. From
+synthesis to GDS took 3 h 23 min (02:53 to 06:16 UTC). A CI trial (niced,
+four threads) ran beside synthesis to global routing, and clock-stage trials
+of the tree's shape (section 6, one thread each) beside synthesis and
+placement.
+
+2 Stages
+========
+
+Placement read setup -7.6 ps (TNS -118.1 ps) with ideal clocks and hold
++34.1 ps, as r14 did. The clock stage's tree is r14's (170 buffers over 2,542
+leaf drivers, the same eight buffers centred over a memory taking a strap-pair
+spot). Its shift step sized the chain on placement wires:
+
+::
+
+   test_clock_balance: core tree 28869 flops, 376.4 to 458.6 ps late (slow), 224.2 to 283.9 ps early (fast); APB tree 491 flops; overshoot 209.3 ps, early
+   test_clock_balance: APB tree 437.8 to 453.2 ps at the slow corner
+   test_clock_balance: APB tree 220.4 to 229.3 ps at the fast corner
+   test_clock_balance: HB4xp67_ASAP7_75t_SL 5 HB1xp67_ASAP7_75t_SL 0, overshoot 3.6 ps, early
+   [INFO RSZ-0032] Inserted 13511 hold buffers.
+
+r14's stage had put two RVT HB4xp67 and two HB1xp67 there and 13,442 hold
+buffers. The clock stage ended at setup -0.1 ps SS and hold -3.1 ps FF, and
+global routing at setup +0.2 ps SS and hold -6.5 ps FF with the flow's extra
+30 ps of hold uncertainty at the memories, with no overflow (18.07% of
+resources, 1,621,398 um).
+
+Detailed routing ended clean after its ninth pass (52,960, 7,177, 4,870, 268,
+84, 3, 1, 1 and 0 markers) in 61 minutes at 26.1 GB.
+
+The timing ECO's shift step took the chain out and built it again on the
+extracted wires:
+
+::
+
+   test_clock_balance: core tree 28869 flops, 316.1 to 382.7 ps late (slow), 184.2 to 232.0 ps early (fast); APB tree 491 flops; overshoot 181.4 ps, early
+   test_clock_balance: APB tree 361.3 to 378.6 ps at the slow corner
+   test_clock_balance: APB tree 179.8 to 190.0 ps at the fast corner
+   test_clock_balance: HB4xp67_ASAP7_75t_SL 4 HB1xp67_ASAP7_75t_SL 1, overshoot 4.4 ps, early
+   scan_hold: 1597 scan inputs below 10 ps, 1597 hold cells inserted
+   [INFO RSZ-0032] Inserted 766 hold buffers.
+
+r14's step had inserted 1,641 scan-input hold cells and 1,801 hold buffers.
+The functional step started at setup -6.4 ps SS on three endpoints, which one
+threshold change and one pin swap repaired (+5.7 ps), inserted 92 hold
+buffers and buffered no port. Its routing removed the wires of every routed
+net, kept their guides, and ended clean after its ninth pass (53,854, 7,032,
+4,804, 196, 13, 5, 4, 4 and 0 markers) in 59 minutes at 25.9 GB.
+
+The threshold swap read the rerouted database at setup +0.3 ps SS, under its
+5.0 ps margin, and put 81 cells on their SLVT twins:
+
+::
+
+   eco_vt: setup WNS 0.3 ps at the start, margin 5.0 ps
+   eco_vt: round 1, 8 endpoints under 5.0 ps, 81 cells swapped, setup WNS 10.0 ps
+   eco_vt: func hold WNS 6.3 ps, 0 swaps taken back
+   eco_vt: 81 cells on SLVT twins; setup WNS 10.0 ps (from 0.3), hold WNS 6.3 ps
+
+The final stage's extracted timing is given below.
+
+::
+
+   setup_wns_slow_ps        10.0
+   hold_wns_slow_ps         26.4
+   setup_wns_fast_ps        219.4
+   hold_wns_fast_ps         6.3
+   setup_tns_ps             0.0
+   hold_tns_ps              0.0
+   cells                    181177
+   cell_area_um2            27787.0
+   slvt_pct                 2.8
+
+3 Sign-off
+==========
+
+The whole ``signoff run signoff/pinedale_csi.toml --record -j 14`` started at
+06:17 UTC on the routed database. At 08:37 UTC, when this was written, every
+check but routing had reported: slack failed, and size, bench, structure,
+design, coverage, mutants, crossings, equiv, gatesim, drc, placement, power,
+rtl, grid, electrical, parasitics, corners, ir, macros, lvs, exceptions,
+constrained, clocks and sdc passed; antenna is N/A, since the kit has no
+antenna rules. The verdict is therefore SIGNOFF FAIL.
+
+Sign-off's ``slack`` failed one of its 42 items:
+
+::
+
+   FAIL  slack        41 of 42 items passed, 5231 s
+           fail hold/shift/SS: -0.004433 ns (at least 0), u_cfg_sync.snapshot_q[17]_reg/QN to u_cfg_sync.status_q[17]_reg/D; 6 of 63674 endpoints miss, by 0.02092 ns in all
+
+The five worst paths in its report (``timing/shift/SS/hold.rpt``) run from
+u_cfg_sync.snapshot_q[n] to status_q[n] (n = 17, 59, 55, 64, 36; -4.4 to
+-2.9 ps). Each starts on the core tree, whose early arrival at that register
+is 273.8 ps, and ends on the APB tree, whose late arrival there is 380.6 ps
+through the five delay cells, the APB multiplexer, clk_apb_2 and the clock
+gate u_cfg_sync.u_gate_status_apb.u_icg_leaf5; the data path, QN, two hold
+buffers and an inverter, takes 117.6 ps. With the chain balanced on both
+corners the APB tree now arrives late at SS, where r14's arrived early, so
+these paths inside test_clk need more hold delay than before. An OpenSTA
+session of the project on the final database with sign-off's SS parasitics
+reads the same -4.433 ps, alone and with both corners loaded, so the miss is
+visible to the flow's own timing.
+
+The flow did not see it because no stage after the ECO's shift step times the
+shift mode: the functional ECO step, the threshold swap (which checks func
+hold only) and the final report time func alone, and the flow's stage reports
+give func slack only. The shift step repaired hold with a 10 ps margin on the
+extracted wires of the first routing, with the new chain's nets not yet
+routed; its balance read the APB tree at 361.3 to 378.6 ps at SS, and the
+routed layout reads its latest register at 392.4 ps. The likely cause is that
+difference, the chain's and the rerouted wires, which is not yet confirmed
+by a run. The fix belongs in the ECO stages: time and repair shift hold at
+both corners after the last change to the chain, and have the threshold swap
+take back a swap that breaks shift hold as it does for func. It is not made
+in this session, and ``slack`` stands in ``signoff/pending`` with these
+figures.
+
+4 Project checks
+================
+
+``make check-layout``, ``check-scan``, ``check-reset`` and ``check-clocks``
+(four threads each) ran in the clone on the final database as soon as the GDS
+was written, beside the whole sign-off; ``make signoff`` runs them again
+after it.
+
+``check-clocks`` (extracted wires, read back from SPEF, one corner a session)
+is given below against r14.
+
+================================ ============ ============ ============ =========
+Figure                           SS           TT           FF           Limit
+================================ ============ ============ ============ =========
+Insertion, func, latest flop     367.7 ps     303.9 ps     272.8 ps     350 ps
+Skew, func                       65.5 ps      61.1 ps      60.2 ps      80 ps
+Insertion, shift, latest flop    392.4 ps     313.4 ps     279.4 ps     350 ps
+Skew, shift                      74.5 ps      61.1 ps      60.2 ps      80 ps
+Insertion, func, r14             369.0 ps     304.9 ps     273.6 ps     350 ps
+Skew, shift, r14                 66.4 ps      74.4 ps      97.7 ps      80 ps
+Memories' insertion, func        348.0 ps     284.7 ps     253.6 ps     350 ps
+Register clock-pin slew          n/a          54.6 ps      n/a          60 ps
+Reference route slew             9.3 ps       6.5 ps       5.1 ps       25 ps
+================================ ============ ============ ============ =========
+
+Shift skew passes at every corner: at FF the APB tree no longer arrives early
+(the earliest register is u_trs.u_mul_rf_k1.part_0[17]_reg at 219.2 ps, a
+core register, where r14's was u_cfg_sync.status_q[45]_reg at 183.7 ps). The
+price is at SS, where the APB tree now arrives late: the latest register in
+shift is u_regs.g_cand[6].field_q[1]_reg at 392.4 ps (r14: 385.8 ps, a core
+register), and the shift skew there rises from 66.4 to 74.5 ps. Func
+insertion at SS is 367.7 ps at u_despreader.wr_data[487]_reg and fails as in
+r14; func skew passes.
+
+``check-layout``: SLVT 5,067 of 181,177 cells (2.8%), utilization 0.567,
+reference route through two BUFx6f, M7 reserved tracks (1,913 of 5,738, none
+missing or stray), PLL keep-out and PLL box pass; the trunk item fails, with
+104.4 um of M6 and 84.5 um of M7 on the three trunk nets at the default
+0.032 um width (DR-15). ``check-scan``: 64 chains, 29,311 flops, lengths 457
+and 458, 11 lockup latches, all 29,386 links traced, PASS (seed pine_needle).
+``check-reset``: PASS on the RTL and the netlist.
+
+5 Views
+=======
+
+``make THREADS=4 views`` (724 s) and ``make THREADS=4 check-views`` (555 s)
+ran in the clone beside the sign-off. The GDS is 341 MB, the LEF 2.7 MB, the
+Liberty models 236 kB each, the SPEF 331 MB for each corner. ``check-views``
+passed: the LEF matches the layout (426 signal pins, 1,913 reserved M7 tracks
+open, supply pins at each of the 102, 110, 3 and 3 feed points), and each
+corner's model, written in a session of its own, matches flat timing over 574
+slacks within 0.0 ps. These are not the hand-off views of release 1.0, which
+come from run r14 (``doc/integration.rst``).
+
+6 Tree shapes at the clock stage
+================================
+
+Clock insertion at SS stays the one func target open, so beside this run
+the tree's shape was tried again at the clock stage, on the placement of
+run r14 (``5_place.odb`` of its fresh clone of commit 070a1ac). Each
+variant ran ``flow/cts.tcl`` alone, with ``TREE_LEVELS`` set on make's
+command line and one thread, and its latencies were read by OpenSTA at SS
+in func, with placement parasitics and every clock net taken as M5, the
+clock stage's own estimate. On this placement the release's tree reads
+425.7 ps at the latest register, where r14's routed and extracted layout
+reads 369.0 ps. The figures are from the core clock's 28,886 clock pins
+(28,869 registers and 17 memories).
+
+======= ============================== ======= ======== ======== ======== ========
+Variant Levels (ways, cell)            Buffers Latest   99th pct Earliest Spread
+======= ============================== ======= ======== ======== ======== ========
+A       2 4 4 4, BUFx24 (release)      170     425.7    401.8    343.5    82.2
+B       2 4 4 8, BUFx24                298     415.1    409.0    342.6    72.5
+C       2 4 8 4, BUFx24                330     424.0    404.5    339.5    84.4
+D       4 4 4 4, BUFx24                340     440.5    425.1    346.5    94.0
+E       4 8 8, BUFx24                  292     433.3    427.1    333.0    100.3
+F       2 8 8, BUFx24                  146     417.5    402.3    330.9    86.6
+G       4 4 8, BUFx24                  148     433.4    417.7    335.2    98.2
+H       2 8 4 4, BUFx24                338     424.7    410.4    342.9    81.8
+I       2 4 4 4, INVx13                170     458.1    431.8    352.7    105.4
+J       2 4 4 8, INVx13                298     472.9    462.7    358.6    114.3
+======= ============================== ======= ======== ======== ======== ========
+
+All times are in ps at SS. The best shape, B, takes 10.6 ps off the
+latest register and 9.7 ps off the spread, but its 99th percentile rises
+by 7.2 ps: splitting the last level eight ways shortens the leaf drivers'
+nets but lengthens the wires from the third level, and the latest path
+moves to another branch. At r14's offset between estimate and extraction
+it would read about 358 ps, still over 350 ps. Three levels (F) save a
+buffer's delay but lengthen every level's wire by about the same. An
+inverter tree (I, J), tried because INVx13 switches in about 15 ps where
+BUFx24 takes 35 to 40 ps at the trunk's loads, is slower: its input pin
+is 7.45 fF against BUFx24's 2.35 fF, so every level's load and slew rise
+(87 ps at the first level). The path to the latest register on A shows
+where the time goes (estimate, SS): multiplexer 23.6 ps, trunk 116.3 ps,
+tree levels 62.2, 55.1, 44.1 and 51.7 ps, leaf gate and its wire
+71.2 ps. On r14's routed and extracted layout the same path spends
+about 108 ps of its 393.5 ps (falling edge at the PLL pin) in wires, 64 ps
+of them on the trunk and the two upper levels, which the plan routes on M6
+at 0.160 um and the grid's stack pads hold at the default width (DR-15).
+No shape was taken into the flow.
+
+7 Open
+======
+
+- Clock insertion at SS: 367.7 ps in func and 392.4 ps in shift, against
+  350 ps (DR-14). Attempts so far, each with a different cause addressed:
+  r09 (363.2 ps), r10 (378.4 ps), r11 (424.9 ps), r13 (364.6 ps), r14
+  (369.0 ps), this run (367.7 ps) and the ten tree shapes of section 6.
+  The gap is the wire on the trunk and upper levels at the default M6 width.
+- Trunk width: no trunk net has M6 at 0.160 um (DR-15).
+- The sign-off's and the project checks' other figures are above; the
+  known weaknesses of the README stand.

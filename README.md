@@ -13,7 +13,7 @@ its own PLL.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed and filled layout of run r14: the M9 straps with
+The picture is the routed and filled layout of run r15: the M9 straps with
 their side straps, the PLL in the southwest corner, the channel-store and
 TRS-store macros in rows along the north and south edges.
 
@@ -22,56 +22,63 @@ TRS-store macros in rows along the north and south edges.
 Release 1.0 is commit 070a1ac, built by run r14 (`runs/r14_release.rst`):
 `make THREADS=14 signoff` in a fresh clone of that commit, from synthesis on
 the frozen RTL of commit c68834b to GDS, then the whole `signoff run --record`
-and the project's checks, and `make views`. Sign-off ended **SIGNOFF PASS**:
-every check passed, among them slack (42 of 42 items, func and shift at SS,
-TT and FF), electrical, ir, drc, lvs, routing, rtl and equiv. `make signoff`
-ended with only the listed misses of the project's own checks, which stand in
-`signoff/pending`: clock insertion at SS (369.0 ps against 350 ps), shift skew
-at FF (97.7 ps against 80 ps) and the trunk's planned M6 width. The hand-off
-views were built and checked in the same clone (`doc/integration.rst`).
-The commits after 070a1ac are documents and records, except commit 603bd4e,
-a change to the shift-mode clock balance that is not in the release and has
-been judged at the clock stage only.
+and the project's checks, and `make views`. Sign-off ended **SIGNOFF PASS**,
+and the project's checks failed only clock insertion at SS, shift skew at FF
+and the trunk's planned M6 width. Its hand-off views are described in
+`doc/integration.rst`.
+
+The latest full run is r15 (`runs/r15_shift_balance.rst`): `make
+THREADS=14 signoff` in a fresh clone of commit 459903b, which is release
+1.0's flow with commit 603bd4e, the shift-mode delay chain sized on both
+corners with SLVT delay cells. Its sign-off ended **SIGNOFF FAIL** on `slack`: hold in shift at SS misses by 4.4 ps on 6 of 63,674 endpoints, from u_cfg_sync.snapshot_q to status_q (record, section 3), an item that now stands in `signoff/pending`; release 1.0 passes it. The project's own checks failed
+only items listed in `signoff/pending`:
+clock insertion at SS (367.7 ps in func and 392.4 ps in shift, against
+350 ps) and the trunk's planned M6 width. Shift skew now passes at every
+corner (74.5, 61.1 and 60.2 ps at SS, TT and FF; 97.7 ps at FF in r14). Run
+r15 is not a release; the commits after 459903b are documents, records and
+the CI script.
 
 ## Targets and results
 
-Figures are from run r14 (`runs/r14_release.rst`): `make THREADS=14 signoff`
-in a fresh clone of commit 070a1ac, on the frozen RTL of commit c68834b, with
-its whole `signoff run --record`. Setup is at SS (0.63 V, 100 C), hold at FF,
-with the SDC's 5% derates and 40 ps setup and 10 ps hold uncertainty. The die
-is 367.200 x 263.520 um.
+Figures are from run r15 (`runs/r15_shift_balance.rst`): `make THREADS=14
+signoff` in a fresh clone of commit 459903b, on the frozen RTL of commit
+c68834b, with its whole `signoff run --record`. Setup is at SS (0.63 V,
+100 C), hold at FF, with the SDC's 5% derates and 40 ps setup and 10 ps hold
+uncertainty. The die is 367.200 x 263.520 um.
 
-| Target | Limit | r14 | State |
+| Target | Limit | r15 | State |
 |---|---|---|---|
 | Testbench, coverage, mutants (`signoff`) | all pass; 90%; 26 of 30 and 14 of 20 | pass | closed |
-| Cell count | 146,400 planned (limit 150,000) | 147,162 synthesized, 29,349 flops: every RTL register kept (specification, section 9); 182,194 placed and routed | closed, 0.5% over the plan |
+| Cell count | 146,400 planned (limit 150,000) | 147,162 synthesized, 29,349 flops: every RTL register kept (specification, section 9); 181,177 placed and routed | closed, 0.5% over the plan |
 | RTL match, equivalence, gate simulation, crossings, structure (`signoff`) | pass | pass; 675 of 92,549 points of rtl rest on 20,000 random cycles | closed |
-| Setup and hold, func and shift, SS TT FF (`signoff` slack) | 0 | pass, 42 of 42 items; setup +5.6 ps, hold +1.4 ps (sign-off: +0.005644 ns and +0.001365 ns) | closed |
+| Setup and hold, func and shift, SS TT FF (`signoff` slack) | 0 | 41 of 42 items; hold in shift at SS -4.4 ps on 6 endpoints; the flow's final report: func setup +10.0 ps at SS, hold +6.3 ps at FF | open: shift hold at SS (record, section 3); release 1.0 passes |
 | Slew (`signoff` electrical) | 320 ps | pass, 13 of 13 items | closed |
-| Static IR drop (`signoff` ir) | 2% on each net | VDD 12.9 mV, 1.84%, at a channel-store memory's supply pin; VSS 12.7 mV, 1.81%, at clk_core_1_0_0_2; VDDPLL 0.76%, VSSPLL 0.80%; median cell 1.1 mV | closed (r13: 2.64% and 2.82%) |
-| Insertion from the PLL pin, func | 350 ps at SS, TT, FF | 369.0 ps SS, 304.9 ps TT, 273.6 ps FF | open at SS (DR-14) |
-| Skew, func | 80 ps at SS, TT, FF | 66.4 ps SS, 61.1 ps TT, 60.1 ps FF | closed |
-| Register clock-pin slew | 60 ps at TT | 54.8 ps | closed |
-| Shift (test_clk): insertion and skew | 350 ps, 80 ps | insertion 385.8 ps SS, 315.6 ps TT, 281.4 ps FF; skew 66.4 ps SS, 74.4 ps TT, 97.7 ps FF; 11 lockup latches | open at SS and FF (DR-14, DR-18) |
+| Static IR drop (`signoff` ir) | 2% on each net | pass, 4 of 4 items | closed |
+| Insertion from the PLL pin, func | 350 ps at SS, TT, FF | 367.7 ps SS, 303.9 ps TT, 272.8 ps FF | open at SS (DR-14) |
+| Skew, func | 80 ps at SS, TT, FF | 65.5 ps SS, 61.1 ps TT, 60.2 ps FF | closed |
+| Register clock-pin slew | 60 ps at TT | 54.6 ps | closed |
+| Shift (test_clk): insertion and skew | 350 ps, 80 ps | insertion 392.4 ps SS, 313.4 ps TT, 279.4 ps FF; skew 74.5 ps SS, 61.1 ps TT, 60.2 ps FF; 11 lockup latches | skew closed (DR-18); insertion open at SS (DR-14) |
 | Reference route | under 25 ps, buffers only | 9.3 ps SS, two BUFx6f | closed |
-| Clock trunk on M6 at 0.160 um | every trunk net | on M6 (104.4 um) and M7 (84.1 um) at the default width | open: the grid's stacks leave 0.216 um (DR-15) |
-| DRC, LVS, routing (`signoff`) | no class beyond a stock block's; clean | drc, lvs and routing pass; 0 router markers | closed |
-| Global routing overflow; detailed routing | none; clean | none, 18.07% of resources; 0 markers (first route 50 min, ECO route 49 min, 26.2 GB peak) | closed |
+| Clock trunk on M6 at 0.160 um | every trunk net | on M6 (104.4 um) and M7 (84.5 um) at the default width | open: the grid's stacks leave 0.216 um (DR-15) |
+| DRC, LVS, routing (`signoff`) | no class beyond a stock block's; clean | drc and lvs pass; routing still running when this was written; 0 router markers | drc, lvs closed |
+| Global routing overflow; detailed routing | none; clean | none, 18.07% of resources; 0 markers (first route 61 min, ECO route 59 min, 26.1 GB peak) | closed |
 | Scan shift, four-state reset (project checks) | pass | 64 chains, 29,311 flops, 11 lockups: pass; reset: pass | closed |
-| Utilization | at most 70% | 56.8% | closed |
-| SLVT share | at most 32% | 2.7% | closed |
+| Utilization | at most 70% | 56.7% | closed |
+| SLVT share | at most 32% | 2.8% | closed |
 | Reserved M7 tracks, PLL keep-out | empty | empty | closed |
-| Hand-off views (`make views`, `make check-views`) | built and checked | built in the release run's clone; LEF check and the models at SS, TT, FF (largest difference 0.0 ps) pass | closed |
+| Hand-off views (`make views`, `make check-views`) | built and checked | built in r15's clone; LEF check and the models at SS, TT, FF (largest difference 0.0 ps) pass; release 1.0's views are r14's | closed |
 
 Open, with the cause of each in `signoff/pending` and the run record:
+- Hold in shift at SS (`slack`, run r15): -4.4 ps on 6 endpoints, since no
+  flow stage after the ECO's shift step times the shift mode (r15 record,
+  section 3); release 1.0 (run r14) passes it.
 - Clock insertion at SS: the trunk and four tree levels cost about 300 ps
-  before the leaf drivers (DR-14); 363.2 ps (run r09) is the best routed
-  figure, and r10, r11, r13 and r14 read 378.4, 424.9, 364.6 and 369.0 ps.
-- Shift skew at FF: the test clock's RVT delay chain is balanced at SS and
-  leaves the APB tree early at FF (DR-18). Commit 603bd4e sizes the chain on
-  both corners with SLVT delay cells; at the clock stage on r13's placement it
-  reads 83.1, 75.9 and 79.2 ps at SS, TT and FF (82.2, 94.9 and 124.2 ps
-  before), not yet routed.
+  before the leaf drivers, about 64 ps of it in the trunk's and upper levels'
+  wires at M6's default width (DR-14). 363.2 ps (run r09) is the best routed
+  figure; r10, r11, r13, r14 and r15 read 378.4, 424.9, 364.6, 369.0 and
+  367.7 ps, and ten tree shapes tried at the clock stage on r14's placement
+  gained at most 10.6 ps (r15 record, section 6). In shift the APB tree,
+  now balanced on both corners, arrives last at SS (392.4 ps).
 - Trunk width: the grid's stacks leave no room for the planned 0.160 um M6
   trunk (DR-15).
 
