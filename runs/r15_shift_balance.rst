@@ -126,12 +126,43 @@ The final stage's extracted timing is given below.
 ==========
 
 The whole ``signoff run signoff/pinedale_csi.toml --record -j 14`` started at
-06:17 UTC on the routed database. At 08:37 UTC, when this was written, every
-check but routing had reported: slack failed, and size, bench, structure,
-design, coverage, mutants, crossings, equiv, gatesim, drc, placement, power,
-rtl, grid, electrical, parasitics, corners, ir, macros, lvs, exceptions,
-constrained, clocks and sdc passed; antenna is N/A, since the kit has no
-antenna rules. The verdict is therefore SIGNOFF FAIL.
+06:17 UTC on the routed database and ended SIGNOFF FAIL after 8,795 s (2 h
+27 min): 26 checks passed and one failed, slack; lock is N/A in the clone,
+which has no locked copy beside it to compare, and antenna is N/A, since the
+kit has no antenna rules.
+
+::
+
+   SIGNOFF FAIL pinedale_csi (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack of each mode and corner (sign-off, extracted wires, ns):
+
+====== ====== ========== ==========
+Mode   Corner Setup      Hold
+====== ====== ========== ==========
+func   SS     +0.010036  +0.027768
+func   TT     +0.16082   +0.016577
+func   FF     +0.218006  +0.006254
+shift  SS     +4.714468  -0.004433
+shift  TT     +4.808698  +0.005853
+shift  FF     +4.858703  +0.006254
+====== ====== ========== ==========
+
+TNS is 0 everywhere but in shift hold at SS, where 6 of 63,674 endpoints miss
+by 20.9 ps in all. Electrical passes 13 of 13 items, clocks 13 of 13
+(register clock-pin slew 54.6 ps at TT), routing 6 of 6 (0 opens, shorts and
+rule violations), lvs 7 of 7, and the drc deck, on 206 of the die's 1,026
+windows, found no marker in a rule that stock blocks keep (100,799 markers in
+24 rules that stock blocks break too). Power is 113.1 mW. The static drop:
+
+====== ======= ======= =========================================
+Net    Drop    Limit   Worst point
+====== ======= ======= =========================================
+VDD    1.84%   2%      12.9 mV at u_chstore.g_antenna[3].g_bank[2]
+VSS    1.82%   2%      12.7 mV at clk_core_1_0_0_2
+VDDPLL 0.76%   2%      5.33 mV at the PLL
+VSSPLL 0.80%   2%      5.62 mV at the PLL
+====== ======= ======= =========================================
 
 Sign-off's ``slack`` failed one of its 42 items:
 

@@ -30,7 +30,7 @@ and the trunk's planned M6 width. Its hand-off views are described in
 The latest full run is r15 (`runs/r15_shift_balance.rst`): `make
 THREADS=14 signoff` in a fresh clone of commit 459903b, which is release
 1.0's flow with commit 603bd4e, the shift-mode delay chain sized on both
-corners with SLVT delay cells. Its sign-off ended **SIGNOFF FAIL** on `slack`: hold in shift at SS misses by 4.4 ps on 6 of 63,674 endpoints, from u_cfg_sync.snapshot_q to status_q (record, section 3), an item that now stands in `signoff/pending`; release 1.0 passes it. The project's own checks failed
+corners with SLVT delay cells. Its sign-off ended **SIGNOFF FAIL** after 8,795 s, on `slack` alone: hold in shift at SS misses by 4.4 ps on 6 of 63,674 endpoints, from u_cfg_sync.snapshot_q to status_q (record, section 3), an item that now stands in `signoff/pending`; release 1.0 passes it. The project's own checks failed
 only items listed in `signoff/pending`:
 clock insertion at SS (367.7 ps in func and 392.4 ps in shift, against
 350 ps) and the trunk's planned M6 width. Shift skew now passes at every
@@ -51,16 +51,16 @@ uncertainty. The die is 367.200 x 263.520 um.
 | Testbench, coverage, mutants (`signoff`) | all pass; 90%; 26 of 30 and 14 of 20 | pass | closed |
 | Cell count | 146,400 planned (limit 150,000) | 147,162 synthesized, 29,349 flops: every RTL register kept (specification, section 9); 181,177 placed and routed | closed, 0.5% over the plan |
 | RTL match, equivalence, gate simulation, crossings, structure (`signoff`) | pass | pass; 675 of 92,549 points of rtl rest on 20,000 random cycles | closed |
-| Setup and hold, func and shift, SS TT FF (`signoff` slack) | 0 | 41 of 42 items; hold in shift at SS -4.4 ps on 6 endpoints; the flow's final report: func setup +10.0 ps at SS, hold +6.3 ps at FF | open: shift hold at SS (record, section 3); release 1.0 passes |
+| Setup and hold, func and shift, SS TT FF (`signoff` slack) | 0 | 41 of 42 items; func setup +10.0 ps SS, func hold +6.3 ps FF; shift hold -4.4 ps at SS on 6 endpoints, +5.9 ps TT, +6.3 ps FF (sign-off: setup +0.010036 ns, hold -0.004433 ns) | open: shift hold at SS (record, section 3); release 1.0 passes |
 | Slew (`signoff` electrical) | 320 ps | pass, 13 of 13 items | closed |
-| Static IR drop (`signoff` ir) | 2% on each net | pass, 4 of 4 items | closed |
+| Static IR drop (`signoff` ir) | 2% on each net | VDD 12.9 mV, 1.84%, at a channel-store memory's supply pin; VSS 12.7 mV, 1.82%, at clk_core_1_0_0_2; VDDPLL 0.76%, VSSPLL 0.80% | closed |
 | Insertion from the PLL pin, func | 350 ps at SS, TT, FF | 367.7 ps SS, 303.9 ps TT, 272.8 ps FF | open at SS (DR-14) |
 | Skew, func | 80 ps at SS, TT, FF | 65.5 ps SS, 61.1 ps TT, 60.2 ps FF | closed |
 | Register clock-pin slew | 60 ps at TT | 54.6 ps | closed |
 | Shift (test_clk): insertion and skew | 350 ps, 80 ps | insertion 392.4 ps SS, 313.4 ps TT, 279.4 ps FF; skew 74.5 ps SS, 61.1 ps TT, 60.2 ps FF; 11 lockup latches | skew closed (DR-18); insertion open at SS (DR-14) |
 | Reference route | under 25 ps, buffers only | 9.3 ps SS, two BUFx6f | closed |
 | Clock trunk on M6 at 0.160 um | every trunk net | on M6 (104.4 um) and M7 (84.5 um) at the default width | open: the grid's stacks leave 0.216 um (DR-15) |
-| DRC, LVS, routing (`signoff`) | no class beyond a stock block's; clean | drc and lvs pass; routing still running when this was written; 0 router markers | drc, lvs closed |
+| DRC, LVS, routing (`signoff`) | no class beyond a stock block's; clean | drc, lvs and routing pass; 0 router markers | closed |
 | Global routing overflow; detailed routing | none; clean | none, 18.07% of resources; 0 markers (first route 61 min, ECO route 59 min, 26.1 GB peak) | closed |
 | Scan shift, four-state reset (project checks) | pass | 64 chains, 29,311 flops, 11 lockups: pass; reset: pass | closed |
 | Utilization | at most 70% | 56.7% | closed |
