@@ -192,10 +192,19 @@ extracted wires of the first routing, with the new chain's nets not yet
 routed; its balance read the APB tree at 361.3 to 378.6 ps at SS, and the
 routed layout reads its latest register at 392.4 ps. The likely cause is that
 difference, the chain's and the rerouted wires, which is not yet confirmed
-by a run. The fix belongs in the ECO stages: time and repair shift hold at
+by a run. A threshold swap alone does not mend the paths: in an OpenSTA
+session on the final database with sign-off's SS parasitics, the six
+violators are status_q[17], [59], [55], [64], [36] and [14], their data paths
+hold twelve RVT hold buffers (BUFx2) and six LVT inverters, and swapping the
+six inverters to RVT leaves the worst at -2.45 ps (the rest -1.67 to
+-0.96 ps). They need delay cells, and so routing. The fix belongs in the ECO
+stages: time and repair shift hold at
 both corners after the last change to the chain, and have the threshold swap
-take back a swap that breaks shift hold as it does for func. It is not made
-in this session, and ``slack`` stands in ``signoff/pending`` with these
+take back a swap that breaks shift hold as it does for func. The header of
+``flow/eco_vt.tcl`` says that the shift mode captures no data input, since
+scan_en is held at the flops; sign-off times hold at these D pins in shift all
+the same, so that reason is wrong and goes with the fix. It is not made in
+this session, and ``slack`` stands in ``signoff/pending`` with these
 figures.
 
 4 Project checks
