@@ -190,16 +190,24 @@ hold only) and the final report time func alone, and the flow's stage reports
 give func slack only. The shift step repaired hold with a 10 ps margin on the
 extracted wires of the first routing, with the new chain's nets not yet
 routed; its balance read the APB tree at 361.3 to 378.6 ps at SS, and the
-routed layout reads its latest register at 392.4 ps. The likely cause is that
-difference, the chain's and the rerouted wires, which is not yet confirmed
-by a run. A threshold swap alone does not mend the paths: in an OpenSTA
+routed layout reads its latest register at 392.4 ps. Two OpenSTA sessions
+at SS in shift confirm the cause. On the shift step's own view
+(``8_eco_shift.odb`` with the step's ``8_eco_shift.spef``, extracted before
+the chain was rebuilt, so that the new chain's five nets carry no parasitics)
+status_q[17] is clocked at 375.99 ps and meets hold by +11.12 ps, and the
+worst shift hold is +10.58 ps, the step's margin. On the rerouted database
+before the threshold swap (``8_eco.odb`` with ``8_eco_vt.spef``) it is clocked
+at 390.56 ps and misses by 4.43 ps, with the data arriving 0.8 ps earlier:
+the chain's routed wires put the APB tree 14.6 ps later than the step saw it.
+A threshold swap alone does not mend the paths: in an OpenSTA
 session on the final database with sign-off's SS parasitics, the six
 violators are status_q[17], [59], [55], [64], [36] and [14], their data paths
 hold twelve RVT hold buffers (BUFx2) and six LVT inverters, and swapping the
 six inverters to RVT leaves the worst at -2.45 ps (the rest -1.67 to
 -0.96 ps). They need delay cells, and so routing. The fix belongs in the ECO
-stages: time and repair shift hold at
-both corners after the last change to the chain, and have the threshold swap
+stages: time the new chain's nets with parasitics (estimated from their
+global routes) before the shift step repairs hold, or time and repair shift
+hold at both corners again once the chain is routed, and have the threshold swap
 take back a swap that breaks shift hold as it does for func. The header of
 ``flow/eco_vt.tcl`` says that the shift mode captures no data input, since
 scan_en is held at the flops; sign-off times hold at these D pins in shift all

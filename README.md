@@ -69,9 +69,11 @@ uncertainty. The die is 367.200 x 263.520 um.
 | Hand-off views (`make views`, `make check-views`) | built and checked | built in r15's clone; LEF check and the models at SS, TT, FF (largest difference 0.0 ps) pass; release 1.0's views are r14's | closed |
 
 Open, with the cause of each in `signoff/pending` and the run record:
-- Hold in shift at SS (`slack`, run r15): -4.4 ps on 6 endpoints, since no
-  flow stage after the ECO's shift step times the shift mode (r15 record,
-  section 3); release 1.0 (run r14) passes it.
+- Hold in shift at SS (`slack`, run r15): -4.4 ps on 6 endpoints. The ECO's
+  shift step repaired hold with the new delay chain's nets unextracted, the
+  routed chain clocks the APB registers 14.6 ps later, and no later flow stage
+  times the shift mode (r15 record, section 3); release 1.0 (run r14) passes
+  it.
 - Clock insertion at SS: the trunk and four tree levels cost about 300 ps
   before the leaf drivers, about 64 ps of it in the trunk's and upper levels'
   wires at M6's default width (DR-14). 363.2 ps (run r09) is the best routed
