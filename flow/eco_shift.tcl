@@ -82,6 +82,31 @@ write_snapshot $before $::env(BUILD_DIR)/8_route_cells.txt
 global_route -start_incremental
 remove_test_clock_delay $::env(APB_CLOCK_MUX)
 balance_test_clock $::env(CORE_CLOCK_MUX) $::env(APB_CLOCK_MUX) $::env(TEST_CLOCK_DELAY) $::env(TEST_CLOCK_CELLS)
+
+# The new chain's nets have no wires yet, so this session times them
+# with pin loads alone. In run r15 the routed chain then clocked the APB
+# registers 14.6 ps later at SS than this step saw (u_cfg_sync.status_q[17]:
+# 365.99 against 380.56 ps), and six shift paths from the core tree into
+# them, repaired here to +10.6 ps, missed hold at sign-off by up to
+# 4.4 ps. The registers below the APB multiplexer therefore take a hold
+# uncertainty of APB_SHIFT_HOLD_UNCERTAINTY_PS in this repair, the SDC's
+# 10 ps and an allowance for the chain's wires.
+set apb_clock_pins [clock_sinks_below [[[[ord::get_db_block] findInst $::env(APB_CLOCK_MUX)] findITerm Y] getNet]]
+if {[llength $apb_clock_pins] == 0} {
+  error "eco_shift: no register clock pin below $::env(APB_CLOCK_MUX)"
+}
+# One lookup a name: the names keep their escaped bus brackets, and
+# get_pins given all of them at once found 30 of r15's 491
+set apb_pins {}
+foreach name $apb_clock_pins {
+  set pin [sta::find_pin $name]
+  if {$pin == "NULL" || $pin == ""} {
+    error "eco_shift: no pin $name below $::env(APB_CLOCK_MUX)"
+  }
+  lappend apb_pins $pin
+}
+set_clock_uncertainty -hold $::env(APB_SHIFT_HOLD_UNCERTAINTY_PS) $apb_pins
+puts "eco_shift: hold uncertainty $::env(APB_SHIFT_HOLD_UNCERTAINTY_PS) ps at [llength $apb_pins] register clock pins below $::env(APB_CLOCK_MUX)"
 fix_scan_hold {*}$::env(SCAN_HOLD_CELLS) $::env(HOLD_MARGIN_PS)
 if {$::env(HOLD_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_utilization 75

@@ -175,6 +175,11 @@ SCAN_IN_HOLD_MARGIN_PS = 120
 # (flow/common.tcl, memory_margins), the SDC's own included
 MEMORY_SETUP_UNCERTAINTY_PS = 80
 MEMORY_HOLD_UNCERTAINTY_PS  = 40
+# Hold uncertainty at the APB tree's register clock pins in the ECO's
+# shift repair (flow/eco_shift.tcl), the SDC's 10 ps included: the new
+# delay chain's nets have no wires there, and routed they clocked those
+# registers 14.6 ps later at SS in run r15
+APB_SHIFT_HOLD_UNCERTAINTY_PS = 30
 # Margins of repair_design on the Liberty slew and capacitance limits, in
 # percent: run r09 ended with 186 pins over 320 ps at SS after routing
 SLEW_MARGIN        = 20

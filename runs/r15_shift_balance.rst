@@ -194,11 +194,15 @@ routed layout reads its latest register at 392.4 ps. Two OpenSTA sessions
 at SS in shift confirm the cause. On the shift step's own view
 (``8_eco_shift.odb`` with the step's ``8_eco_shift.spef``, extracted before
 the chain was rebuilt, so that the new chain's five nets carry no parasitics)
-status_q[17] is clocked at 375.99 ps and meets hold by +11.12 ps, and the
+status_q[17] is clocked at 365.99 ps and meets hold by +11.12 ps, and the
 worst shift hold is +10.58 ps, the step's margin. On the rerouted database
 before the threshold swap (``8_eco.odb`` with ``8_eco_vt.spef``) it is clocked
-at 390.56 ps and misses by 4.43 ps, with the data arriving 0.8 ps earlier:
-the chain's routed wires put the APB tree 14.6 ps later than the step saw it.
+at 380.56 ps and misses by 4.43 ps, with the data arriving 0.8 ps earlier:
+the APB tree arrives 14.6 ps later than the step saw it. Along the clock path
+the test_clk input's net, whose extracted parasitics in the step still
+describe the old chain, adds 5.0 ps, and each of the five delay cells 0.7 to
+2.2 ps: the routed nets between them carry only 0.07 to 0.20 fF, but
+HB4xp67's delay is that sensitive to its load (0.75 against 0.88 fF).
 A threshold swap alone does not mend the paths: in an OpenSTA
 session on the final database with sign-off's SS parasitics, the six
 violators are status_q[17], [59], [55], [64], [36] and [14], their data paths
@@ -328,3 +332,27 @@ No shape was taken into the flow.
 - Trunk width: no trunk net has M6 at 0.160 um (DR-15).
 - The sign-off's and the project checks' other figures are above; the
   known weaknesses of the README stand.
+
+8 After the run: an allowance in the ECO's shift step
+=====================================================
+
+The ECO's shift step (``flow/eco_shift.tcl``) now gives the 491 register
+clock pins below the APB multiplexer a hold uncertainty of 30 ps in its
+repair (``APB_SHIFT_HOLD_UNCERTAINTY_PS``: the SDC's 10 ps and 20 ps for the
+chain's wires, against the 14.6 ps of section 3). The pins are looked up one
+name at a time, and the step stops if one is missing: a first version gave
+``get_pins`` all the names at once, found 30 of the 491 (the names keep
+escaped bus brackets) and repaired nothing more, which the step's new count
+check now rejects, as a second trial showed.
+
+Run on a copy of this run's routed database (``8_route.odb``, twelve threads,
+372 s), the step builds the same chain (four SLVT HB4xp67 and one HB1xp67),
+puts hold cells on 1,972 scan inputs (1,597 in the run) and 833 hold buffers
+(766). On its own view at SS in shift, without the allowance, status_q[17],
+[59] and [14] now meet hold by +53.50, +53.09 and +32.89 ps (+11.12, +10.58
+and +12.01 ps in the run), and the worst shift hold is +19.83 ps. The
+functional ECO step, the routing, the threshold swap, the final stage and
+sign-off have not been run on it, so it has no sign-off result; the stages
+after the shift step still time no shift mode, and the threshold swap's
+header keeps its wrong reason until they do.
+

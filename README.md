@@ -35,8 +35,9 @@ only items listed in `signoff/pending`:
 clock insertion at SS (367.7 ps in func and 392.4 ps in shift, against
 350 ps) and the trunk's planned M6 width. Shift skew now passes at every
 corner (74.5, 61.1 and 60.2 ps at SS, TT and FF; 97.7 ps at FF in r14). Run
-r15 is not a release; the commits after 459903b are documents, records and
-the CI script.
+r15 is not a release; the commits after 459903b are documents, records, the
+CI script and the shift step's hold allowance (r15 record, section 8), which
+no full run has built yet.
 
 ## Targets and results
 
@@ -73,7 +74,10 @@ Open, with the cause of each in `signoff/pending` and the run record:
   shift step repaired hold with the new delay chain's nets unextracted, the
   routed chain clocks the APB registers 14.6 ps later, and no later flow stage
   times the shift mode (r15 record, section 3); release 1.0 (run r14) passes
-  it.
+  it. The shift step now gives the APB registers a 30 ps hold allowance;
+  on r15's routed database that step then meets hold at the three of the
+  six paths read (status_q[17], [59], [14]) by 32.9 ps or more, but no full
+  run has built it yet (r15 record, section 8).
 - Clock insertion at SS: the trunk and four tree levels cost about 300 ps
   before the leaf drivers, about 64 ps of it in the trunk's and upper levels'
   wires at M6's default width (DR-14). 363.2 ps (run r09) is the best routed
