@@ -95,7 +95,7 @@ Known weaknesses:
   stacks' M7 islands are under the kit's minimum area (DR-21).
 - Sign-off's DRC samples 206 of the die's 1,026 windows in each run.
 - The IR margins are thin: 1.1 mV on VDD and 1.3 mV on VSS under the 14 mV
-  limit in run r14, and sign-off reads the clock buffers 1.2 to 2.2 times
+  limit in runs r14 and r15, and sign-off reads the clock buffers 1.2 to 2.2 times
   higher than `make ir` does (specification, section 7.4).
 - 675 of rtl's 92,549 compare points rest on 20,000 random cycles, not a proof.
 - `make ir` left out every cell added after the power grid until commit
@@ -127,8 +127,9 @@ The test command, which CI runs, is:
 
 `THREADS` sets the cores of every stage (default 4); the router's results
 depend on it, and run r14 used 14. `.ci/run` installs the Debian packages it
-uses and runs the model check, the test command, the RTL view of the reset
-check, `make place`, `make check-floorplan` and `make early`.
+uses and runs the model check, the test command (beside synthesis and
+placement), the RTL view of the reset check, `make place`, `make
+check-floorplan` and `make early`.
 
 ## Documents
 
