@@ -48,7 +48,10 @@ Stage          Threads  Time (s) Peak (MB)
 9_gds          14       45       2,014
 ============== ======== ======== ============
 
-The placement's timing reports (49 s and 40 s) are not in the table. From
+``make signoff`` ended at 09:05 UTC with exit status 2 after 22,321 s, on
+sign-off's failed slack and the project's listed misses; ``make THREADS=14
+views`` then found the views of section 5 up to date. The placement's timing
+reports (49 s and 40 s) are not in the table. From
 synthesis to GDS took 3 h 23 min (02:53 to 06:16 UTC). A CI trial (niced,
 four threads) ran beside synthesis to global routing, and clock-stage trials
 of the tree's shape (section 6, one thread each) beside synthesis and
