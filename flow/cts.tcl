@@ -573,6 +573,30 @@ proc nearest_pair_spot {x y cell} {
   return [list [expr {$sx - [[find_master $cell] getWidth] / 2}] $sy]
 }
 
+# A part of the last level whose leaf drivers lie on both sides of a
+# memory has its centre over the memory, and its buffer then takes a
+# pair spot away from both sides. In run r15 the latest branch was such
+# a buffer, 19.6 um from its loads' centre: on the routed, extracted
+# layout its registers were clocked up to 367.7 ps at SS, 16.2 ps after
+# any other branch's (runs/r16_shift_allowance.rst, section 6). Such a part is
+# halved along its longer side, so that each half gets a buffer of its
+# own; the halves stay at the same level, and the tree stays balanced
+# by level. Upper levels keep one buffer a part: halving them doubles
+# the levels below and read later at the clock stage.
+proc last_level_parts {points ways} {
+  set parts {}
+  foreach part [split_parts $points $ways] {
+    lassign [group_centre $part] x y
+    if {[llength $part] > 1 && [row_box_at $x $y] == ""} {
+      incr ::split_over_memory
+      set parts [concat $parts [split_parts $part 2]]
+    } else {
+      lappend parts $part
+    }
+  }
+  return $parts
+}
+
 proc tree_level {parent_net points levels prefix} {
   if {[llength $levels] == 0} {
     move_sinks $points $parent_net
@@ -580,7 +604,12 @@ proc tree_level {parent_net points levels prefix} {
   }
   set rest [lassign $levels ways cell]
   set index 0
-  foreach part [split_parts $points $ways] {
+  if {[llength $rest] == 0} {
+    set parts [last_level_parts $points $ways]
+  } else {
+    set parts [split_parts $points $ways]
+  }
+  foreach part $parts {
     lassign [group_centre $part] x y
     lassign [quiet_spot $x $y $cell] x y
     set name ${prefix}_$index
@@ -603,11 +632,12 @@ proc build_tree {root_net prefix levels} {
     }
   }
   set ::tree_buffers 0
+  set ::split_over_memory 0
   set ::far_from_spots 0
   set ::left_channels 0
   set ::off_rows 0
   tree_level $root_net $points $levels $prefix
-  puts "cts: $prefix tree of $::tree_buffers buffers over [llength $points] leaf drivers, $::far_from_spots beyond $::env(QUIET_SPOT_RANGE) um of a quiet spot, $::left_channels of them moved out of a segment with no strap pair, $::off_rows centred over a memory"
+  puts "cts: $prefix tree of $::tree_buffers buffers over [llength $points] leaf drivers, $::split_over_memory last-level parts halved at a memory, $::far_from_spots beyond $::env(QUIET_SPOT_RANGE) um of a quiet spot, $::left_channels of them moved out of a segment with no strap pair, $::off_rows centred over a memory"
 }
 
 build_tree $tap_net core $::env(TREE_LEVELS)

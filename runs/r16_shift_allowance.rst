@@ -1,0 +1,125 @@
+.. ==================================================================
+.. r16_shift_allowance.rst
+.. Full run with the ECO shift step's hold allowance, and the tree's
+.. last level over the memories
+.. ==================================================================
+
+=====================================================================
+Run r16: the ECO shift step's hold allowance, from a fresh clone
+=====================================================================
+
+1 Run
+=====
+
+Run r16 is ``make THREADS=14 signoff`` in a fresh clone of commit 9db2c5d,
+with an empty HOME, on the frozen RTL of commit c68834b. Every stage runs from
+synthesis, on fourteen threads; nothing is taken from an earlier build. The
+run started at 10:35 UTC.
+
+It differs from run r15 (``runs/r15_shift_balance.rst``, commit 459903b) in
+one script: commit 1b07767 gives the 491 APB register clock pins a 30 ps hold
+uncertainty in the ECO's shift step (``flow/eco_shift.tcl``,
+``APB_SHIFT_HOLD_UNCERTAINTY_PS``), because r15's shift step repaired hold with
+the new delay chain's nets unextracted and its sign-off failed hold in shift
+at SS by 4.4 ps on six APB paths (r15 record, section 3). The other commits
+between 459903b and 9db2c5d change documents, records and the CI script.
+
+The run was still going when this section was written; its figures are
+added below as its stages end.
+
+6 The latest branch: last-level parts over a memory
+===================================================
+
+Clock insertion at SS is the one func target open (367.7 ps in r15), so the
+latest registers of r15's routed, extracted layout were traced back through
+the tree (OpenSTA at SS in func, on r15's final database and its SPEF). Of
+its 28,886 core clock pins, 110 are clocked later than 350 ps and 93 later
+than 355 ps, and the nine latest leaf drivers all hang on one last-level
+buffer, ``clk_core_1_1_0_3``. The last-level buffers with the latest
+registers:
+
+================== ======= ============= ============= ======== ======== ========
+Buffer             Leaf    Buffer at     Loads' centre Input    Output   Latest
+                   drivers (um)          (um)          (ps)     (ps)     (ps)
+================== ======= ============= ============= ======== ======== ========
+clk_core_1_1_0_3   20      338.4, 67.2   319.2, 67.0   262.1    299.1    367.7
+clk_core_1_0_1_3   20      248.6, 88.3   246.6, 84.3   252.1    285.3    351.5
+clk_core_1_0_0_1   20      241.1, 52.6   222.7, 52.6   258.7    290.1    348.1
+clk_core_0_2_3_3   20      83.8, 211.4   84.9, 218.2   248.2    282.6    348.0
+================== ======= ============= ============= ======== ======== ========
+
+Times are late rising arrivals at SS from the PLL pin. The first and third
+buffers stand 19.2 and 18.4 um from their loads' centre, which lies over a
+memory: their leaf drivers sit on both sides of it, and the clock stage gives
+a buffer centred over a memory the nearest free spot between a VDD and a VSS
+strap pair, here away from both sides (``cts: a BUFx24_ASAP7_75t_SL centred
+over a memory at (319.7, 67.1) um takes the pair spot 19.6 um away``). The
+latest branch is 16.2 ps later than any other. On the same path the trunk and
+multiplexer take 131.9 ps to the first tree level's input (46 ps of it in
+wires), the four levels 167.2 ps, and the leaf gate with its wires 68.6 ps.
+
+The clock stage now halves a last-level part whose centre lies over a
+memory, along its longer side at the median, and gives each half a buffer of
+its own at the same level (``flow/cts.tcl``, ``last_level_parts``). The
+variants below were judged as in r15's section 6: ``flow/cts.tcl`` alone on
+r15's placement (``5_place.odb`` of its fresh clone), one thread, latencies at
+SS in func with placement parasitics and every clock net taken as M5, the
+clock stage's own estimate. Letters go on from r15's table; A is the
+release's tree.
+
+======= ============================================ ======= ======== ======== ======== ======== ========
+Variant Change from A                                Buffers Latest   99.9 pct 99th pct Earliest Spread
+======= ============================================ ======= ======== ======== ======== ======== ========
+A       none (2 4 4 4 BUFx24)                        170     425.7    423.3    401.8    343.5    82.2
+K       every clock gate ICGx8DC (input 5.94 fF)     170     458.3    441.7    418.1    342.0    116.3
+L       pair spot by parent distance plus farthest   170     442.6    439.5    412.3    342.9    99.7
+        load
+M       as L, the farthest load weighed three times  170     424.4    421.4    397.4    343.5    80.8
+N       leaf buffers BUFx6f for BUFx4f               170     426.0    423.5    402.1    341.9    84.0
+O       last-level parts over a memory halved        177     406.5    404.7    397.6    343.5    63.0
+P       as O, at every level                         205     413.5    413.0    396.4    343.5    69.9
+Q       as O, upper pair spots by parent distance    177     409.0    406.3    400.4    342.9    66.1
+        plus farthest child centre
+R       as O, with 2 4 4 8 levels                    309     418.8    418.1    412.5    342.6    76.2
+S       as O, with LEAF_SINKS 12                     181     434.1    431.8    412.5    338.3    95.8
+======= ============================================ ======= ======== ======== ======== ======== ========
+
+All times are in ps at SS. O takes 19.2 ps off the latest register and
+19.2 ps off the spread: seven last-level parts are halved, and the tree has
+seven more buffers. K's larger clock gates load every last-level net with
+3.7 fF more a gate. L and M move the displaced buffers towards their parent,
+which lengthens the heavier net below them. P also halves upper parts, which
+doubles the levels below them and loads the level above, and Q moves the
+displaced third-level buffers 36 to 51 um towards their parent. R and S add
+last-level buffers or leaf drivers, which load the levels above them. O is
+taken into the flow.
+
+The flow with O was then run from this run's placement (a copy of its
+``5_place.odb``) through global routing, in a separate build on four
+threads. Against this run's own stages:
+
+=================================== =============== ===============
+Figure                              r16             O
+=================================== =============== ===============
+Tree buffers, parts halved          170, 0          177, 7
+Shift step: core tree late at SS    376.4-458.6 ps  376.4-439.4 ps
+Shift step: delay chain             5 HB4xp67       4 HB4xp67,
+                                                    3 HB1xp67
+Clock stage: hold buffers           13,511          13,418
+Clock stage: setup SS, hold FF      -0.1, -3.1 ps   -0.1, -3.2 ps
+Global route: setup SS, hold FF     +0.2, -6.5 ps   +0.1, -5.7 ps
+Global route: overflow, usage       0, 18.07%       0, 18.06%
+Global route: cells                 178,722         178,369
+Clock estimate at global route:     425.8, 82.2 ps  406.7, 63.0 ps
+latest, spread (SS)
+``make ir`` at global route: VDD,   10.40, 11.00 mV 10.50, 9.96 mV
+VSS worst
+=================================== =============== ===============
+
+The global-route hold figures carry the flow's extra 30 ps of hold
+uncertainty at the memories. The clock estimate at global route is the
+stage's database with placement parasitics and clock nets as M5, as above.
+r15's routed, extracted layout read 58.0 ps less than that estimate on the
+same tree (367.7 against 425.7 ps); at that offset O would read about
+349 ps, within the 350 ps limit by about a picosecond, so only a routed and
+extracted run can tell. O has not been routed or signed off.
