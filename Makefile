@@ -92,7 +92,7 @@ grt:       $(BUILD_DIR)/7_grt.odb
 route:     $(BUILD_DIR)/8_route.odb
 eco:       $(BUILD_DIR)/8_eco.odb
 eco_vt:    $(BUILD_DIR)/8_eco_vt.odb
-final:     $(BUILD_DIR)/9_final.odb
+final:     $(BUILD_DIR)/9_final.odb $(REPORT_DIR)/9_final_shift.txt
 gds:       $(BUILD_DIR)/9_final.gds
 flow:      place
 
@@ -241,6 +241,16 @@ $(BUILD_DIR)/9_final.odb: $(BUILD_DIR)/9_final.sum
 $(BUILD_DIR)/9_final.gds: $(BUILD_DIR)/9_final.odb $(FLOW_DIR)/gds.sh
 	$(call run_stage,9_gds,$(FLOW_DIR)/gds.sh)
 
+# The shift mode's timing of the final database, on the final stage's
+# extraction (flow/report_final.tcl); a report, which sign-off's slack
+# check decides
+$(BUILD_DIR)/9_final_shift.sum: $(BUILD_DIR)/9_final.odb FORCE
+	$(call stamp,$(BUILD_DIR)/9_final.odb $(BUILD_DIR)/9_final.spef $(SHIFT_SDC) $(FLOW_DIR)/report_final.tcl $(FLOW_COMMON),)
+
+$(REPORT_DIR)/9_final_shift.txt: $(BUILD_DIR)/9_final_shift.sum
+	$(call run_stage,9_timing_shift,env MODE=shift SDC=$(SHIFT_SDC) $(OPENROAD_RUN) $(FLOW_DIR)/report_final.tcl)
+	@cat $@
+
 # Core outline for the target utilization, fixed in the settings at
 # RTL freeze
 outline: $(BUILD_DIR)/3_floorplan.odb $(FLOW_DIR)/outline.tcl
@@ -304,7 +314,7 @@ SIGNOFF_FLAGS ?= --record -j $(THREADS)
 
 # The whole sign-off, then the project's own checks, all run however
 # an earlier one ends
-signoff: $(BUILD_DIR)/9_final.gds
+signoff: $(BUILD_DIR)/9_final.gds $(REPORT_DIR)/9_final_shift.txt
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \

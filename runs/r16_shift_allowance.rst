@@ -123,3 +123,31 @@ r15's routed, extracted layout read 58.0 ps less than that estimate on the
 same tree (367.7 against 425.7 ps); at that offset O would read about
 349 ps, within the 350 ps limit by about a picosecond, so only a routed and
 extracted run can tell. O has not been routed or signed off.
+
+7 The shift mode after the final stage
+======================================
+
+No flow stage after the ECO's shift step timed the shift mode, so r15's
+shift hold miss was first seen by sign-off (r15 record, section 3). The
+final stage is now followed by a report of the shift mode's timing
+(``flow/report_final.tcl``, ``build/flow/reports/9_final_shift.txt``), read
+from the final stage's extraction at both corners, with scan_en held at the
+scan flops' select pins as in the flow's other shift sessions. ``make
+final`` and ``make signoff`` build it; it reports and does not stop the
+flow, since sign-off's slack check decides.
+
+Run on r15's final database and SPEF (two threads, 284 s), it reads what
+r15's sign-off read, the miss included:
+
+::
+
+   mode                     shift
+   setup_wns_slow_ps        4714.5
+   hold_wns_slow_ps         -4.4
+   setup_wns_fast_ps        4858.7
+   hold_wns_fast_ps         6.1
+   setup_tns_ps             0.0
+   hold_tns_ps              -20.9
+
+Sign-off read setup +4,714.5 ps and hold -4.4 ps (-20.9 ps in all) at SS, and
+hold +6.3 ps at FF.
