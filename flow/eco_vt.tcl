@@ -12,8 +12,10 @@
 # that no hold or scan path loses delay it was given on purpose. Hold is
 # read again after the swaps in the functional mode, and any swap on a
 # path that then misses hold is taken back. The shift mode is not read
-# here: it captures no data input (scan_en is held at the flops), and
-# the swapped cells drive data inputs; sign-off times both modes.
+# here, though it also times data paths into the registers left out of
+# the chains (the synchronizers) and into the ports, and a swap can only
+# shorten a path's hold slack there. Its hold is reported after the
+# final stage (report_final.tcl), and sign-off times both modes.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 source $::env(FLOW_DIR)/parasitics.tcl
