@@ -338,7 +338,14 @@ gate, or a leaf buffer for ungated registers. Each memory has a leaf buffer of
 its own beside its clock pin. The clock gate's delay thus replaces the tree's
 last stage, and only the tree above the leaf drivers is balanced. Every leaf
 driver is the same number of levels below the tap, and each level's wires are
-about half as long as those of the level above.
+about half as long as those of the level above. A last-level region whose
+leaf drivers lie on both sides of a memory, so that its centre lies over the
+memory, is halved, and each half gets a last-level buffer of its own (seven
+regions on the placements of runs r15 and r16, 135 last-level buffers in
+all): in run
+r15 such a buffer stood 19.2 um from its loads' centre and clocked the
+latest registers, 16.2 ps after any other branch (runs/r16_shift_allowance.rst,
+section 6).
 
 The trunk and the two upper tree levels are routed on M6 and M7 only, with a
 0.160 um width on M6 and double spacing; M7 is used at minimum width, because
