@@ -24,8 +24,112 @@ the new delay chain's nets unextracted and its sign-off failed hold in shift
 at SS by 4.4 ps on six APB paths (r15 record, section 3). The other commits
 between 459903b and 9db2c5d change documents, records and the CI script.
 
-The run was still going when this section was written; its figures are
-added below as its stages end.
+The stage times and peak memory are given below.
+
+============== ======== ======== ============
+Stage          Threads  Time (s) Peak (MB)
+============== ======== ======== ============
+1_synth        14       254      1,107
+2_scan         14       12       539
+3_floorplan    14       23       611
+4_pdn          14       316      1,233
+4_pdn_grid     14       100      n/a
+5_place        14       420      1,775
+6_1_tree       14       31       1,414
+6_2_shift      14       403      3,240
+6_3_repair     14       716      3,753
+7_grt          14       914      5,040
+8_route        14       3,597    25,931
+8_eco_shift    14       408      6,260
+8_eco          14       528      6,170
+8_eco_route    14       3,301    26,126
+8_eco_vt       14       376      4,593
+8_eco_vt_apply 14       8        703
+9_final        14       439      7,128
+9_gds          14       56       2,013
+============== ======== ======== ============
+
+The placement's timing reports (43 s and 41 s) are not in the table. From
+synthesis to GDS took 3 h 21 min (10:35 to 13:56 UTC). Beside it ran, on one
+to four threads each: the clock-stage trials and the global-routing trial of
+section 6 (10:40 to 12:40 UTC), and from 13:40 UTC a detailed routing of
+that trial (nice 10, four threads).
+
+2 Stages
+========
+
+Synthesis, placement, the clock stage and global routing read as in r15,
+as they should on the same inputs and thread count: placement setup -7.6 ps
+(TNS -118.1 ps) with ideal clocks and hold +34.1 ps; the clock stage's tree
+of 170 buffers, its shift step's chain of five SLVT HB4xp67 and 13,511 hold
+buffers; the clock stage at setup -0.1 ps SS and hold -3.1 ps FF, and global
+routing at setup +0.2 ps SS and hold -6.5 ps FF (with the flow's extra 30 ps
+of hold uncertainty at the memories), with no overflow (18.07% of resources,
+1,621,398 um). The synthesized netlists have the same length and differ in 13
+lines, each of which names a tie cell's output net after another of the
+merged constant nets it drives; the placed databases carry those names.
+
+Detailed routing ended clean after its ninth pass (52,960, 7,177, 4,870, 268,
+84, 3, 1, 1 and 0 markers) in 60 minutes at 25.9 GB.
+
+The timing ECO's shift step built the same chain on the extracted wires as
+r15's, and with the allowance of commit 1b07767 repaired more:
+
+::
+
+   test_clock_balance: HB4xp67_ASAP7_75t_SL 4 HB1xp67_ASAP7_75t_SL 1, overshoot 4.4 ps, early
+   eco_shift: hold uncertainty 30 ps at 491 register clock pins below u_clk_rst.u_apb_clk_mux.u_and_or
+   scan_hold: 1972 scan inputs below 10 ps, 1972 hold cells inserted
+   [INFO RSZ-0046] Found 646 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 833 hold buffers.
+
+r15's step had put hold cells on 1,597 scan inputs and inserted 766 hold
+buffers; these counts equal those of the step's trial on r15's routed
+database (r15 record, section 8). The functional step started at setup
+-6.4 ps SS on three endpoints, which one threshold change and one pin swap
+repaired (+5.7 ps), inserted 70 hold buffers and buffered no port. Its
+routing ended clean after its tenth pass (53,090, 6,949, 4,551, 305, 60, 44,
+8, 3, 3 and 0 markers) in 55 minutes at 26.1 GB.
+
+The threshold swap read the rerouted database at setup -2.2 ps SS, and put
+54 cells on their SLVT twins:
+
+::
+
+   eco_vt: setup WNS -2.2 ps at the start, margin 5.0 ps
+   eco_vt: round 1, 6 endpoints under 5.0 ps, 54 cells swapped, setup WNS 6.8 ps
+   eco_vt: func hold WNS 3.6 ps, 0 swaps taken back
+   eco_vt: 54 cells on SLVT twins; setup WNS 6.8 ps (from -2.2), hold WNS 3.6 ps
+
+The final stage's extracted timing in func, and the shift report of
+section 7 (commit b76decc, run afterwards on this run's final database and
+SPEF, two threads):
+
+::
+
+   setup_wns_slow_ps        6.8
+   hold_wns_slow_ps         24.1
+   setup_wns_fast_ps        221.0
+   hold_wns_fast_ps         3.6
+   setup_tns_ps             0.0
+   hold_tns_ps              0.0
+   cells                    181597
+   cell_area_um2            27823.9
+   slvt_pct                 2.8
+
+   mode                     shift
+   setup_wns_slow_ps        4714.4
+   hold_wns_slow_ps         18.0
+   setup_wns_fast_ps        4859.5
+   hold_wns_fast_ps         3.6
+   setup_tns_ps             0.0
+   hold_tns_ps              0.0
+
+3 Sign-off
+==========
+
+``signoff run signoff/pinedale_csi.toml --record -j 14`` started at 13:56 UTC
+on the routed database, and had not ended when this section was written.
 
 6 The latest branch: last-level parts over a memory
 ===================================================
