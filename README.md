@@ -35,9 +35,17 @@ only items listed in `signoff/pending`:
 clock insertion at SS (367.7 ps in func and 392.4 ps in shift, against
 350 ps) and the trunk's planned M6 width. Shift skew now passes at every
 corner (74.5, 61.1 and 60.2 ps at SS, TT and FF; 97.7 ps at FF in r14). Run
-r15 is not a release; the commits after 459903b are documents, records, the
-CI script and the shift step's hold allowance (r15 record, section 8), which
-no full run has built yet.
+r15 is not a release.
+
+Run r16 (`runs/r16_shift_allowance.rst`) is `make THREADS=14 signoff` in a
+fresh clone of commit 9db2c5d, r15's flow with the shift step's hold
+allowance (r15 record, section 8). Its final stage reads func setup +6.8 ps
+at SS and hold +3.6 ps at FF, and the shift report of commit b76decc reads
+shift hold +18.0 ps at SS and +3.6 ps at FF on its final database; its
+sign-off had not ended when this was written. The commits after 9db2c5d add
+the tree's halved last-level regions over the memories (commit f26dd9f,
+judged at the clock stage and global routing only; r16 record, section 6),
+the shift report after the final stage (b76decc) and documents.
 
 ## Targets and results
 
