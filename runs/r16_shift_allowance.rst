@@ -131,6 +131,57 @@ SPEF, two threads):
 ``signoff run signoff/pinedale_csi.toml --record -j 14`` started at 13:56 UTC
 on the routed database, and had not ended when this section was written.
 
+4 Project checks
+================
+
+``make check-layout``, ``check-scan``, ``check-reset`` and ``check-clocks``
+(four threads each) ran in the clone on the final database as soon as the GDS
+was written, beside the whole sign-off (13:57 to 14:26 UTC); ``make signoff``
+runs them again after it.
+
+``check-clocks`` (extracted wires, read back from SPEF, one corner a session)
+is given below against r15.
+
+================================ ============ ============ ============ =========
+Figure                           SS           TT           FF           Limit
+================================ ============ ============ ============ =========
+Insertion, func, latest flop     367.5 ps     303.6 ps     272.5 ps     350 ps
+Skew, func                       65.6 ps      61.1 ps      60.1 ps      80 ps
+Insertion, shift, latest flop    393.7 ps     313.1 ps     279.1 ps     350 ps
+Skew, shift                      76.2 ps      61.1 ps      60.1 ps      80 ps
+Memories' insertion, func        346.4 ps     283.0 ps     251.9 ps     350 ps
+Memories' insertion, shift       362.1 ps     292.6 ps     258.5 ps     350 ps
+Insertion, func, r15             367.7 ps     303.9 ps     272.8 ps     350 ps
+Skew, shift, r15                 74.5 ps      61.1 ps      60.2 ps      80 ps
+Register clock-pin slew          n/a          52.8 ps      n/a          60 ps
+Reference route slew             9.3 ps       6.5 ps       5.1 ps       25 ps
+================================ ============ ============ ============ =========
+
+The latest registers are r15's: u_despreader.wr_data[487]_reg in func and
+u_regs.g_cand[6].field_q[1]_reg, an APB register, in shift; the earliest is
+u_trs.u_mul_rf_k1.part_0[17]_reg. Insertion fails at SS in both modes (DR-14),
+and in shift also at the memories (362.1 ps at u_trs.g_bank[2]; r15's check
+read 363.7 ps there, which its record left out); every skew passes.
+
+``check-layout``: SLVT 5,040 of 181,597 cells (2.8%), utilization 0.567,
+reference route through two BUFx6f, M7 reserved tracks (1,913 of 5,738, none
+missing or stray), PLL keep-out and PLL box pass; the trunk item fails, with
+104.4 um of M6 and 84.5 um of M7 on the three trunk nets at the default
+0.032 um width (DR-15). ``check-scan``: 64 chains, 29,311 flops, lengths 457
+and 458, 11 lockup latches, all 29,386 links traced, PASS (seed pine_needle).
+``check-reset``: PASS on the RTL and the netlist.
+
+5 Views
+=======
+
+``make THREADS=4 views`` (757 s) and ``make THREADS=4 check-views`` (565 s)
+ran in the clone beside the sign-off. The GDS is 341 MB, the LEF 2.7 MB, the
+Liberty models 236 kB each, the SPEF 331 MB for each corner. ``check-views``
+passed: the LEF matches the layout (426 signal pins, 1,913 reserved M7 tracks
+open, supply pins at each of the 102, 110, 3 and 3 feed points), and each
+corner's model, written in a session of its own, matches flat timing over 574
+slacks within 0.0 ps.
+
 6 The latest branch: last-level parts over a memory
 ===================================================
 
