@@ -95,7 +95,7 @@ of writing, and section 2 gives the runs.
 ===== ======== ==================================== ====================================== ============================== ==========
 ID    Severity Failing case                         Fix                                    Covered by                     Status
 ===== ======== ==================================== ====================================== ============================== ==========
-DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  368 ps (r15)
+DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  368 ps (r16)
                reads 411 ps at SS against a budget  the tap net's 167 um and slew get a    routed, extracted layout
                of 335 ps; even all-M6 wiring reads  row of their own; M7 at 12.5 ohm/um,
                about 356 ps                         not half of M5
@@ -104,7 +104,7 @@ DR-15 high     A 0.160 um M6 trunk cannot pass the  Trunk and upper levels keep 
                the nets, 0.304 um needed            planned width stays an open item
 DR-16 med-high Skew 85 ps at SS: tap halves 17.5    Leaf loads and level wire lengths      ``check-clocks`` skew at SS    66 ps,
                ps apart, level wires 9 to 65 um,    to balance; a one-register gate clone
-               one-register clones 33 ps early      is the early end                                                      passes (r15)
+               one-register clones 33 ps early      is the early end                                                      passes (r16)
 DR-17 high     Shift SDC held scan_en at the port,  The flow's shift timing and the clock  ``check-clocks`` in shift:     fixed in
                so the clock gates passed no rising  check hold it at the scan flops'       every register measured on     the flow
                edge and 80% of the registers were   select pins; resets held released      its rising edge
@@ -144,6 +144,20 @@ any of them), and the M9, M8 and via spacings against the kit's rules.
 
 2 Status of the covering runs
 =============================
+
+Run r16 (``runs/r16_shift_allowance.rst``) is ``make signoff`` in a fresh
+clone of commit 9db2c5d, r15's flow with the ECO shift step's 30 ps hold
+allowance at the APB registers. Its sign-off passes ``slack`` (shift hold
++18.0 ps at SS, +3.6 ps at FF) and ``ir`` (VDD 1.84% at a channel-store
+memory's supply pin, DR-20; VSS 1.81% at clk_core_1_0_0_2, DR-13). On its
+routed, extracted layout ``check-clocks`` reads func insertion 367.5 ps at
+SS, 303.6 ps at TT and 272.5 ps at FF (DR-14 stays open), func skew 65.6,
+61.1 and 60.1 ps (DR-16 passes), shift skew 76.2, 61.1 and 60.1 ps (DR-18
+passes), register clock pins at most 52.8 ps at TT. Its record's section 6
+traces r15's latest registers to a last-level buffer 19.2 um from its
+loads' centre over a memory; commit f26dd9f halves such regions, which takes
+19.2 ps off the latest register in the clock stage's estimate, not yet in a
+full run.
 
 Run r15 (``runs/r15_shift_balance.rst``) is ``make signoff`` in a fresh clone
 of commit 459903b, release 1.0's flow with commit 603bd4e's shift chain, sized

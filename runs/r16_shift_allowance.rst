@@ -128,8 +128,51 @@ SPEF, two threads):
 3 Sign-off
 ==========
 
-``signoff run signoff/pinedale_csi.toml --record -j 14`` started at 13:56 UTC
-on the routed database, and had not ended when this section was written.
+The whole ``signoff run signoff/pinedale_csi.toml --record -j 14`` started at
+13:56 UTC on the routed database and ended SIGNOFF PASS after 7,521 s (2 h
+5 min, 16:02 UTC): 27 checks passed and none failed; lock is N/A in the
+clone, which has no locked copy beside it to compare, and antenna is N/A,
+since the kit has no antenna rules. A detailed routing of section 6's trial
+(nice 10, four threads) and the project checks of section 4 ran beside it.
+
+::
+
+   SIGNOFF PASS pinedale_csi: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack of each mode and corner (sign-off, extracted wires, ns):
+
+====== ====== ========== ==========
+Mode   Corner Setup      Hold
+====== ====== ========== ==========
+func   SS     +0.006830  +0.027989
+func   TT     +0.161676  +0.014752
+func   FF     +0.218030  +0.003550
+shift  SS     +4.714376  +0.017992
+shift  TT     +4.809188  +0.014752
+shift  FF     +4.859472  +0.003550
+====== ====== ========== ==========
+
+TNS is 0 in every mode and corner: ``slack`` passes 42 of 42 items (r15: 41,
+with shift hold at SS -4.4 ps on six endpoints). The six r15 violators, from
+u_cfg_sync.snapshot_q[n] to status_q[n], no longer bind: the worst shift hold
+at SS, +18.0 ps, is what the flow's shift report read (section 2). Electrical
+passes 13 of 13 items, clocks 13 of 13, routing 6 of 6 (0 opens, shorts and
+rule violations), lvs 7 of 7, and the drc deck, on 206 of the die's 1,026
+windows, found no marker in a rule that stock blocks keep (100,781 markers in
+25 rules that stock blocks break too). Power is 113.1 mW. The static drop:
+
+====== ======= ======= =========================================
+Net    Drop    Limit   Worst point
+====== ======= ======= =========================================
+VDD    1.84%   2%      12.9 mV at u_chstore.g_antenna[3].g_bank[2]
+VSS    1.81%   2%      12.7 mV at clk_core_1_0_0_2
+VDDPLL 0.76%   2%      5.33 mV at the PLL
+VSSPLL 0.80%   2%      5.61 mV at the PLL
+====== ======= ======= =========================================
+
+``--record`` wrote its 18 figures to ``runs/signoff.csv``: setup slack
+0.00683 ns, hold slack 0.00355 ns, cell area 27,823.9 um2, wire 1,332,300 um,
+127,628 timed endpoints, 24 exceptions over 1,040 endpoints.
 
 4 Project checks
 ================
@@ -277,7 +320,32 @@ stage's database with placement parasitics and clock nets as M5, as above.
 r15's routed, extracted layout read 58.0 ps less than that estimate on the
 same tree (367.7 against 425.7 ps); at that offset O would read about
 349 ps, within the 350 ps limit by about a picosecond, so only a routed and
-extracted run can tell. O has not been routed or signed off.
+extracted layout can tell.
+
+That trial's global-routing database was then routed in detail beside this
+run's sign-off (``make THREADS=4 route``, nice 10: clean after its eighth
+pass in 7,674 s at 22.3 GB), and ``make check-clocks`` read the routed
+database (``8_route.odb``, before the ECO stages, extracted by the check):
+
+================================ ============== ============== =========
+Figure, func                     r16 (final)    O (routed)     Limit
+================================ ============== ============== =========
+Insertion at SS, latest flop     367.5 ps       353.6 ps       350 ps
+Skew at SS                       65.6 ps        51.9 ps        80 ps
+Memories' insertion at SS        346.4 ps       344.7 ps       350 ps
+Insertion at TT                  303.6 ps       286.4 ps       350 ps
+Skew at TT                       61.1 ps        43.7 ps        80 ps
+Register clock-pin slew, TT      52.8 ps        52.2 ps        60 ps
+================================ ============== ============== =========
+
+O takes 13.9 ps off the latest register at SS and 13.7 ps off the skew, and
+still misses insertion at SS by 3.6 ps, now at
+u_rank.g_matrix[7].g_off_diagonal.held_re[23]_reg, a rank-engine register
+near the die's centre. The ECO stages, which rebuild the shift chain and add
+hold buffers on data paths, do not touch the core tree, so the final figure
+would be much the same; shift figures on this database still carry the clock
+stage's chain and are not given. O has not been through the ECO stages or
+sign-off.
 
 7 The shift mode after the final stage
 ======================================
