@@ -670,6 +670,16 @@ skew at FF (60.2 ps) but fails sign-off's ``slack`` on hold in shift at SS
 times (runs/r15_shift_balance.rst, section 3). It has 181,177 cells at 56.7%
 utilization, 2.8% of them SLVT.
 
+Run r16, ``make THREADS=14 signoff`` in a fresh clone of commit 9db2c5d
+(r15's flow with a 30 ps hold allowance at the APB registers in the ECO's
+shift step, commit 1b07767), ended SIGNOFF PASS, with func setup +6.8 ps at
+SS, hold +3.6 ps at FF, shift hold +18.0 ps at SS and a static drop of 1.84%
+on VDD and 1.81% on VSS. The project's checks failed only clock insertion at
+SS (367.5 ps) and the trunk width; shift skew passes at every corner
+(runs/r16_shift_allowance.rst). It has 181,597 cells at 56.7% utilization,
+2.8% of them SLVT. Commit f26dd9f's halved last-level regions (section 6.1)
+read 353.6 ps of insertion at SS on a routed trial, not yet in a full run.
+
 The RTL is frozen at commit c68834b. The die outline of section 5.1 was set
 from that RTL. A later RTL change needs a reason from a report, a review
 finding or a failing test, and is listed in the README with it.

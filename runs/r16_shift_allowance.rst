@@ -336,6 +336,8 @@ Memories' insertion at SS        346.4 ps       344.7 ps       350 ps
 Insertion at TT                  303.6 ps       286.4 ps       350 ps
 Skew at TT                       61.1 ps        43.7 ps        80 ps
 Register clock-pin slew, TT      52.8 ps        52.2 ps        60 ps
+Insertion at FF                  272.5 ps       254.6 ps       350 ps
+Skew at FF                       60.1 ps        42.1 ps        80 ps
 ================================ ============== ============== =========
 
 O takes 13.9 ps off the latest register at SS and 13.7 ps off the skew, and
@@ -374,3 +376,16 @@ r15's sign-off read, the miss included:
 
 Sign-off read setup +4,714.5 ps and hold -4.4 ps (-20.9 ps in all) at SS, and
 hold +6.3 ps at FF.
+
+8 Open
+======
+
+- Clock insertion at SS: 367.5 ps in func and 393.7 ps in shift, against
+  350 ps (DR-14). Attempts with a different cause addressed each: r09
+  (363.2 ps), r10 (378.4 ps), r11 (424.9 ps), r13 (364.6 ps), r14
+  (369.0 ps), r15 (367.7 ps), r15's ten tree shapes, and this run's
+  section 6, whose halved last-level regions read 353.6 ps on a routed
+  trial before the ECO stages; no full run has built them yet.
+- Trunk width: no trunk net has M6 at 0.160 um (DR-15).
+- The sign-off's and the project checks' other figures are above; the
+  known weaknesses of the README stand.
