@@ -50,7 +50,10 @@ Stage          Threads  Time (s) Peak (MB)
 ============== ======== ======== ============
 
 The placement's timing reports (43 s and 41 s) are not in the table. From
-synthesis to GDS took 3 h 21 min (10:35 to 13:56 UTC). Beside it ran, on one
+synthesis to GDS took 3 h 21 min (10:35 to 13:56 UTC). ``make signoff``
+ended at 16:13 UTC with exit status 2 after 20,304 s, on the project checks'
+listed misses (section 4); ``make THREADS=14 views`` then found the views of
+section 5 up to date. Beside it ran, on one
 to four threads each: the clock-stage trials and the global-routing trial of
 section 6 (10:40 to 12:40 UTC), and from 13:40 UTC a detailed routing of
 that trial (nice 10, four threads).
