@@ -99,9 +99,10 @@ DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6
                reads 411 ps at SS against a budget  the tap net's 167 um and slew get a    routed, extracted layout
                of 335 ps; even all-M6 wiring reads  row of their own; M7 at 12.5 ohm/um,
                about 356 ps                         not half of M5
-DR-15 high     A 0.160 um M6 trunk cannot pass the  Trunk and upper levels keep double     ``check-layout`` trunk item    fails by
-               grid's stack pads: 0.216 um between  spacing at M6's default width; the     (M6 width 0.160 um)            design
-               the nets, 0.304 um needed            planned width stays an open item
+DR-15 high     A 0.160 um M6 trunk cannot pass the  Trunk stages at fixed points on VDD    ``check-layout`` trunk item    open: in
+               grid's stack pads: 0.238 um between  rails; along each M6 run the grid      (M6 width 0.160 um); ``make    trial
+               the nets' bars, 0.304 um needed      moves the rail's stack middles half    ir``                           (r17)
+                                                    a row up (specification, 7)
 DR-16 med-high Skew 85 ps at SS: tap halves 17.5    Leaf loads and level wire lengths      ``check-clocks`` skew at SS    66 ps,
                ps apart, level wires 9 to 65 um,    to balance; a one-register gate clone
                one-register clones 33 ps early      is the early end                                                      passes (r16)

@@ -347,9 +347,14 @@ r15 such a buffer stood 19.2 um from its loads' centre and clocked the
 latest registers, 16.2 ps after any other branch (runs/r16_shift_allowance.rst,
 section 6).
 
-The trunk and the two upper tree levels are routed on M6 and M7 only, with a
-0.160 um width on M6 and double spacing; M7 is used at minimum width, because
-a wider M7 spacing would take reserved tracks. The lower levels and the leaf
+The trunk's stages stand at fixed points (``TRUNK_POINTS``), each on a row
+whose lower rail is VDD, on the line from beside the clock multiplexer to the
+registers' centroid of runs r14 to r17. Each trunk net runs from its stage
+along M6 on that rail, at 0.160 um with 0.072 um spacing, and on to the next
+stage on M7 at minimum width; the grid moves that rail's stacks aside along
+the run (section 7). The tap net and the two upper tree levels are routed
+on M6 and M7 only, at minimum width with double spacing. M7 is used at
+minimum width, because a wider M7 spacing would take reserved tracks. The lower levels and the leaf
 nets route on M4 to M7. ``core_clk_out`` leaves through its own BUFx12f beside
 the second trunk stage, so that the trunk sees one input pin. The reference
 route from ref_clk to the PLL is buffers only, with a transition under 25 ps.
@@ -437,6 +442,19 @@ neighbouring VDD and VSS straps holds one side strap of each net with
 three spacings. A side strap joins its strap through the M8 straps that
 cross both, with a V8 array at the kit's cut pitch at every crossing
 that no stack's V8 cut already occupies.
+
+Along the clock trunk's three M6 runs (section 6) the stacks of the rail
+under each run keep their V2 on the rail and their V7 and V8 under the
+strap, and their middle, V3 to V6 with the M4 to M6 pads, stands half a row
+(0.27 um) higher, at the height of the other net's rail, where that net's
+stacks stand under its own straps; an M3 strip joins V2 to the moved V3 and
+an M7 strip each moved V6 to its V7. A 0.160 um M6 wire needs 0.072 um to
+any other M6 shape, 0.304 um in all, and the stacks' bars of the two nets,
+0.032 um tall and 0.27 um apart, leave 0.238 um; with the rail's own bars
+moved, the run on that rail meets bars 0.27 um to either side. Every rail
+keeps a stack at every strap of its net: leaving the seven stacks out
+instead read 21.1 mV on VDD at placement, against 9.46 mV
+(runs/r17_trunk_rows.rst, section 6).
 
 The M8 straps are 0.40 um wide. Over the rows each lies on a rail of its
 own net, one strap per net every six rows, so that it meets that rail's

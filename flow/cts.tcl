@@ -41,6 +41,16 @@ proc new_inst {master_name name x y} {
   return $inst
 }
 
+# The row whose lower edge lies at y
+proc row_at {y} {
+  foreach row [$::block getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return $row
+    }
+  }
+  error "cts: no row starts at y [expr {$y / double($::dbu)}] um"
+}
+
 # ------------------------------------------------------------------
 # Reference route
 # ------------------------------------------------------------------
@@ -100,27 +110,35 @@ foreach iterm [$root_net getITerms] {
 }
 set tap_x [expr {$sum_x / $register_count}]
 set tap_y [expr {$sum_y / $register_count}]
-puts "cts: [llength $sinks] core clock sinks, tap at [expr {$tap_x / $dbu}] [expr {$tap_y / $dbu}]"
+puts "cts: [llength $sinks] core clock sinks, registers' centroid at [expr {$tap_x / $dbu}] [expr {$tap_y / $dbu}]"
 
 # ------------------------------------------------------------------
 # Core clock trunk
 # ------------------------------------------------------------------
 # An even number of large inverters from the multiplexer beside the
-# PLL to the centroid of the registers, where the tree starts. A small
-# first stage keeps the multiplexer's load light.
-lassign [box_centre [$mux getBBox]] mux_x mux_y
+# PLL to the tap, where the tree starts. A small first stage keeps the
+# multiplexer's load light. The stages stand at TRUNK_POINTS, fixed
+# before placement, since the grid leaves each stage's M6 run free of
+# stacks on its lower rail (pdn.tcl): the points lie on the line from
+# beside the multiplexer, as runs r14 to r17 placed it, to the
+# registers' centroid there. The centroid of this placement is logged
+# against the tap.
 set stages $::env(TRUNK_STAGES)
-set first_x [expr {$mux_x + 2 * $dbu}]
-set first_y $mux_y
+set points $::env(TRUNK_POINTS)
+if {[llength $points] != 2 * $stages} {
+  error "cts: TRUNK_POINTS has [llength $points] numbers for $stages trunk stages"
+}
 set trunk_nets {}
 set driver $mux_out
 set driven_net $root_net
 for {set stage 0} {$stage < $stages} {incr stage} {
-  set fraction [expr {double($stage) / ($stages - 1)}]
-  set x [expr {$first_x + $fraction * ($tap_x - $first_x)}]
-  set y [expr {$first_y + $fraction * ($tap_y - $first_y)}]
+  set x [expr {round([lindex $points [expr {2 * $stage}]] * $dbu)}]
+  set y [expr {round([lindex $points [expr {2 * $stage + 1}]] * $dbu)}]
+  set row [row_at $y]
   set cell [expr {$stage == 0 ? $::env(TRUNK_FIRST_CELL) : $::env(TRUNK_CELL)}]
   set inverter [new_inst $cell clk_trunk_$stage $x $y]
+  $inverter setOrient [$row getOrient]
+  $inverter setPlacementStatus FIRM
   [$inverter findITerm A] connect $driven_net
   if {$stage == $stages - 1} {
     set driven_net [odb::dbNet_create $block core_clk_tap]
@@ -131,6 +149,8 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   [$inverter findITerm Y] connect $driven_net
   lappend trunk_nets $driven_net
 }
+puts [format "cts: tap at (%.3f, %.3f) um, %.1f um from the registers' centroid" \
+  [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu)}]]
 set tap_net $driven_net
 
 foreach iterm $sinks {
@@ -643,22 +663,32 @@ proc build_tree {root_net prefix levels} {
 build_tree $tap_net core $::env(TREE_LEVELS)
 build_tree $apb_net apb $::env(APB_TREE_LEVELS)
 
-# The trunk and the upper tree levels get double spacing on M4 to M6,
-# and global routing keeps them on M6 and M7. M6 stays at its default
-# width: the grid's stack pads leave 0.216 um between the two nets, and
-# a 0.160 um wire with its spacing needs 0.304 um.
-create_ndr -name clock_trunk -spacing {M4:M6 *2}
+# The upper tree levels and the tap get double spacing on M4 to M6, and
+# global routing keeps them on M6 and M7 at their default widths. The
+# trunk's own nets take M6 at TRUNK_M6_WIDTH, the kit's 0.160 um width
+# step, with the 0.072 um spacing that the kit asks of a wire that wide:
+# their M6 runs lie on rails that the grid leaves without stacks
+# (pdn.tcl, trunk rows).
+create_ndr -name clock_upper -spacing {M4:M6 *2}
+create_ndr -name clock_trunk -spacing "M4:M5 *2 M6 0.072" -width "M6 $::env(TRUNK_M6_WIDTH)"
 set upper_nets 0
+set wide_nets 0
 foreach net [$block getNets] {
+  if {[string match core_clk_trunk_* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr wide_nets
+    continue
+  }
   foreach pattern $::env(UPPER_CLOCK_NETS) {
     if {[string match $pattern [$net getName]]} {
-      assign_ndr -ndr clock_trunk -net [$net getName]
+      assign_ndr -ndr clock_upper -net [$net getName]
       incr upper_nets
       break
     }
   }
 }
-puts "cts: $upper_nets upper clock nets on the trunk rule"
+puts "cts: $wide_nets trunk nets on the wide M6 rule"
+puts "cts: $upper_nets upper clock nets on the double-spacing rule"
 
 detailed_placement
 check_placement

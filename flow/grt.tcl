@@ -53,7 +53,7 @@ estimate_parasitics -global_routing
 # guides of the trunk and the upper tree levels (UPPER_CLOCK_NETS) are
 # redrawn here: each run from the driver along M6 and across on M7, with
 # M1 to M7 in the gcells of its pins. The detailed router stays inside
-# them, and M6 carries the clock stage's wider non-default rule.
+# them, and M6 carries the clock stage's non-default rules.
 set block   [ord::get_db_block]
 set tech    [[ord::get_db] getTech]
 set gcells  [$block getGCellGrid]
@@ -105,9 +105,19 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [pin_gcell $iterm]
+      set rail [[[$iterm getInst] getBBox] yMin]
     } else {
       lappend loads [pin_gcell $iterm]
     }
+  }
+  # A trunk net's M6 run lies on its driver's lower rail, whose stacks
+  # the grid leaves out along the run (pdn.tcl): its guide takes the
+  # gcell rows within 0.2 um of that rail, which can be a gcell edge.
+  lassign $driver column0 row0
+  set m6_rows [list $row0 $row0]
+  if {[string match core_clk_trunk_* [$net getName]]} {
+    set reach [expr {round(0.2 * [$tech getDbUnitsPerMicron])}]
+    set m6_rows [list [gcell_index $grid_y [expr {$rail - $reach}]] [gcell_index $grid_y [expr {$rail + $reach}]]]
   }
   set boxes {}
   foreach cell [concat [list $driver] $loads] {
@@ -116,10 +126,9 @@ foreach net [$block getNets] {
       lappend boxes [list $layer [gcell_box $column $column $row $row]]
     }
   }
-  lassign $driver column0 row0
   foreach load $loads {
     lassign $load column1 row1
-    lappend boxes [list [$tech findLayer M6] [gcell_box $column0 $column1 $row0 $row0]]
+    lappend boxes [list [$tech findLayer M6] [gcell_box $column0 $column1 {*}$m6_rows]]
     lappend boxes [list [$tech findLayer M7] [gcell_box $column1 $column1 $row0 $row1]]
   }
   foreach entry $boxes {

@@ -702,6 +702,140 @@ set m6_strips [fix_tall_m6_vias]
 set m4_pads   [fix_even_m4_pads]
 
 # ------------------------------------------------------------------
+# Trunk rows
+# ------------------------------------------------------------------
+# The trunk runs on M6 at 0.160 um, the kit's next width after 0.032 um,
+# and a wire over 0.032 um wide keeps 0.072 um from other M6 shapes
+# (design review DR-11, DR-15). Under each strap the stacks' M6 bars of
+# the two nets alternate every 0.27 um, 0.032 um tall, which leaves
+# 0.238 um where 0.304 um is needed. Each trunk stage stands on a row
+# whose lower rail is VDD, at TRUNK_POINTS, and its M6 run lies on that
+# rail (grt.tcl). Along the run, that rail's stacks keep their V2 on the
+# rail and their V7 and V8 under the strap, and their middle, V3 to V6
+# with its M4 to M6 pads and bars, moves up by half a row onto the
+# other net's rail height, where such stacks stand under the other
+# net's straps: an M3 strip on the track nearest the stack joins V2 to
+# the moved V3, and M7 strips join each moved V6 to its V7. The wire
+# then meets bars 0.27 um to either side, and every rail keeps its
+# stacks; leaving them out fed a 38 um stretch of rail from its ends
+# only, which read 21.1 mV of drop at placement (runs/r17_trunk_rows.rst,
+# section 6).
+set points $::env(TRUNK_POINTS)
+if {[llength $points] != 2 * $::env(TRUNK_STAGES)} {
+  error "pdn: TRUNK_POINTS has [llength $points] numbers for $::env(TRUNK_STAGES) trunk stages"
+}
+set trunk_margin [expr {round(1.0 * $dbu)}]
+set trunk_rows {}
+for {set stage 0} {$stage < $::env(TRUNK_STAGES) - 1} {incr stage} {
+  set x0 [expr {round([lindex $points [expr {2 * $stage}]] * $dbu)}]
+  set y0 [expr {round([lindex $points [expr {2 * $stage + 1}]] * $dbu)}]
+  set x1 [expr {round([lindex $points [expr {2 * $stage + 2}]] * $dbu)}]
+  lappend trunk_rows [list $y0 [expr {min($x0, $x1) - $trunk_margin}] [expr {max($x0, $x1) + 2 * $trunk_margin}]]
+}
+
+# The supply net whose M2 rail runs at y across [x0, x1]
+proc rail_net {y x0 x1} {
+  set m2 [$::tech findLayer M2]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] == $m2 && [$box yMin] <= $y && [$box yMax] >= $y \
+              && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+          return $net
+        }
+      }
+    }
+  }
+  error "pdn: no supply rail at y [expr {$y / double($::dbu)}] um"
+}
+
+# A via's box on one of its metal layers, placed at the via's origin
+proc via_layer_box {box layer} {
+  lassign [$box getViaXY] x y
+  foreach shape [[via_of $box] getBoxes] {
+    if {[$shape getTechLayer] == $layer} {
+      return [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+    }
+  }
+  error "pdn: via [[via_of $box] getName] has no [$layer getName] shape"
+}
+
+set m3           [$tech findLayer M3]
+set m7           [$tech findLayer M7]
+set m3_pitch     [$m3 getPitch]
+set m3_half      [expr {[$m3 getWidth] / 2}]
+set m3_x0        [lindex [[$block findTrackGrid $m3] getGridX] 0]
+set row_shift    [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
+set moved_layers {M3 M4 M5 M6}
+set trunk_stacks 0
+foreach row $trunk_rows {
+  lassign $row y x0 x1
+  set net [rail_net $y $x0 $x1]
+  if {[$net getName] != "VDD"} {
+    error "pdn: the trunk row at y [expr {$y / double($dbu)}] um lies on a [$net getName] rail, not VDD"
+  }
+  set v2s {}
+  set v6s {}
+  set moved 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box yMin] > $y || [$box yMax] < $y || [$box xMax] < $x0 || [$box xMin] > $x1} {
+        continue
+      }
+      set type [$box getWireShapeType]
+      if {[$box isVia]} {
+        set bottom [[[via_of $box] getBottomLayer] getName]
+        if {$bottom == "M2" && [$box xMax] - [$box xMin] < 5 * $dbu} {
+          lappend v2s [via_layer_box $box $m3]
+          continue
+        }
+        if {$bottom ni $moved_layers} {
+          continue
+        }
+        lassign [$box getViaXY] vx vy
+        set new [odb::dbSBox_create $swire [via_of $box] $vx [expr {$vy + $row_shift}] $type]
+        if {$bottom == "M6"} {
+          lappend v6s [via_layer_box $new $m7]
+        }
+      } else {
+        set layer [$box getTechLayer]
+        if {[$layer getName] ni [lrange $moved_layers 1 end]} {
+          continue
+        }
+        odb::dbSBox_create $swire $layer [$box xMin] [expr {[$box yMin] + $row_shift}] \
+          [$box xMax] [expr {[$box yMax] + $row_shift}] $type
+      }
+      odb::dbSBox_destroy $box
+      incr moved
+    }
+    set swire_of_row $swire
+  }
+  if {[llength $v2s] == 0 || [llength $v6s] == 0} {
+    error "pdn: no stack on the trunk row at y [expr {$y / double($dbu)}] um"
+  }
+  # M3 strips from each V2 up to the moved V3 above it, on the M3 track
+  # nearest the V2's centre
+  foreach v2 $v2s {
+    lassign $v2 bx0 by0 bx1 by1
+    set centre [expr {$m3_x0 + round(double(($bx0 + $bx1) / 2 - $m3_x0) / $m3_pitch) * $m3_pitch}]
+    odb::dbSBox_create $swire_of_row $m3 [expr {$centre - $m3_half}] $by0 [expr {$centre + $m3_half}] \
+      [expr {$by1 + $row_shift}] STRIPE
+  }
+  # M7 strips from each moved V6 down to its V7 on the rail
+  foreach v6 $v6s {
+    lassign $v6 bx0 by0 bx1 by1
+    odb::dbSBox_create $swire_of_row $m7 $bx0 [expr {$by0 - $row_shift}] $bx1 $by1 STRIPE
+  }
+  puts [format "pdn: trunk row at y %.3f um, x %.3f to %.3f um: %d stacks moved up %.3f um (%d shapes)" \
+    [expr {$y / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [llength $v2s] \
+    [expr {$row_shift / double($dbu)}] $moved]
+  incr trunk_stacks [llength $v2s]
+}
+
+# ------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------
 set report [open $::env(REPORT_DIR)/pdn.txt w]
@@ -719,6 +853,8 @@ puts $report [format "%-24s %d" m5_m6_vias_cut $vias_cut]
 puts $report [format "%-24s %d" m8_stack_covers $m8_covers]
 puts $report [format "%-24s %d" m6_pads_split $m6_strips]
 puts $report [format "%-24s %d" m4_pads_cut $m4_pads]
+puts $report [format "%-24s %d" trunk_rows [llength $trunk_rows]]
+puts $report [format "%-24s %d" trunk_stacks_moved $trunk_stacks]
 close $report
 
 write_db $::env(BUILD_DIR)/4_pdn.odb

@@ -144,6 +144,13 @@ APB_CLOCK_MUX      = u_clk_rst.u_apb_clk_mux.u_and_or
 CLOCK_MUX_CELL     = AO22x2_ASAP7_75t_SL
 REF_BUFFER         = BUFx6f_ASAP7_75t_L
 TRUNK_STAGES       = 4
+# Origins of the trunk's stages (x y, um), each on a row whose lower rail
+# is VDD: the grid leaves that rail's stacks out along the stage's M6 run
+# (pdn.tcl), so that the 0.160 um M6 wire fits, and the clock stage puts
+# the stages here (cts.tcl). They lie on the line from beside the clock
+# multiplexer, as placed in runs r14 to r17, to the tap at the centroid
+# of the registers, which those runs' placements put at (157.2, 128.2) um.
+TRUNK_POINTS       = 52.326 45.090 87.858 72.630 122.418 100.170 157.248 128.250
 TRUNK_FIRST_CELL   = INVx4_ASAP7_75t_SL
 TRUNK_CELL         = INVx13_ASAP7_75t_SL
 # Width of the trunk's M6 wires, as the clock stage's rule gives it (flow/cts.tcl);
