@@ -353,16 +353,20 @@ stage's chain and are not given. O has not been through the ECO stages or
 sign-off.
 
 An OpenSTA session on that routed database (its own extraction, written to
-SPEF and read back, SS in func) reads the latest registers at 350.9 ps below
-clk_core_1_0_0_2, one of the halved regions' buffers, and 349.6 and 348.4 ps
-below clk_core_1_0_0_0 and clk_core_1_1_0_1. Their inputs arrive at 265.8,
-266.3 and 260.7 ps, against about 250 ps at most last-level buffers: they
-hang on the third-level buffers clk_core_1_0_0 and clk_core_1_1_0, which the
-clock stage also centres over a memory and moves 17.3 and 23.3 um to a strap
-pair's spot. Those two upper-level displacements are the next cause; halving
-the upper parts (P) and choosing their spots by the distance to the parent
-and children (Q) both read later at the clock stage (table above), so a fix
-needs another rule.
+SPEF and read back, SS in func) first read the latest registers at 350.9 ps
+below clk_core_1_0_0_2, one of the halved regions' buffers, and 349.6 and
+348.4 ps below clk_core_1_0_0_0 and clk_core_1_1_0_1, whose inputs arrive at
+265.8, 266.3 and 260.7 ps, against about 250 ps at most last-level buffers;
+they hang on the third-level buffers clk_core_1_0_0 and clk_core_1_1_0, which
+the clock stage also centres over a memory and moves 17.3 and 23.3 um to a
+strap pair's spot. That listing was incomplete: it matched leaf drivers to
+their last-level buffer by instance name, and names with brackets did not
+match, so every clock gate under ``u_rank.g_matrix[...]`` was left out. Read
+again by pin (r17 record, section 4), the latest registers, 353.6 ps as
+``make check-clocks`` read, hang on ``u_rank.g_matrix[7].u_gate.u_icg_leaf1``
+and four more of the rank engine's gates under clk_core_0_1_3_2, whose input
+arrives at 251.5 ps, an ordinary time; the third-level displacements come
+after them.
 
 7 The shift mode after the final stage
 ======================================
