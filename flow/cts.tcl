@@ -137,8 +137,14 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   set row [row_at $y]
   set cell [expr {$stage == 0 ? $::env(TRUNK_FIRST_CELL) : $::env(TRUNK_CELL)}]
   set inverter [new_inst $cell clk_trunk_$stage $x $y]
+  # The row's orientation turns the cell about its origin, so its lower
+  # left corner is set again after it
   $inverter setOrient [$row getOrient]
+  $inverter setLocation $x $y
   $inverter setPlacementStatus FIRM
+  if {[[$inverter getBBox] yMin] != $y} {
+    error "cts: clk_trunk_$stage is not on the row at y [expr {$y / double($dbu)}] um"
+  }
   [$inverter findITerm A] connect $driven_net
   if {$stage == $stages - 1} {
     set driven_net [odb::dbNet_create $block core_clk_tap]

@@ -136,10 +136,10 @@ on that database read
    PASS M7 reserved tracks: 1913 of 5738 tracks blocked, 0 missing, 0 stray, 0 signal and 0 power shapes on them
    PASS clock trunk: 3 nets, 3 M6 segments at 0.160 um or wider, 0 narrower; wire by layer: M4 0.7 um, M6 104.2 um, M5 0.7 um, M3 1.0 um, M7 84.7 um
 
-Extracted alone (no neighbours, so with less coupling than in a full route),
-the wide trunk brings the last stage's input 4.9 ps earlier than the routed
-trial's narrow trunk, from the first stage's input (67.5 against 72.4 ps at
-SS), with its slew 37.1 against 42.3 ps.
+Extracted alone, the wide trunk brought the last stage's input 4.9 ps
+earlier than the routed trial's narrow trunk, from the first stage's input
+(67.5 against 72.4 ps at SS); but that compares a route without neighbours
+with a full one, and the fair comparison below shows no gain at all.
 
 Left out, the stacks cost too much drop. The grid was built with them left
 out along the three runs (seven stacks, 154 shapes) in a trial build from
@@ -165,4 +165,49 @@ Figure                                    r17          Trial
 ``make ir`` at placement, VSS worst       6.79 mV      6.79 mV
 ``make check-floorplan``                  passes       passes
 ========================================= ============ ============
+
+The first trial build put the trunk's stages in the rows below their points:
+the clock stage turned each cell to its row's orientation about its origin
+after placing it, so that the VDD pins sat on VSS rails, and ``make ir`` on
+the global-routing database stopped on four unconnected trunk cells
+(PSM-0069). The stage now sets the location again after the orientation and
+stops if a stage's lower edge is not on its row. Built again from the
+clock stage, the trial reads:
+
+========================================= ================ ============
+Figure, global routing                    Trial of f26dd9f Trial
+                                          (r16 section 6)
+========================================= ================ ============
+Setup at SS, hold at FF                   +0.1, -5.7 ps    +0.2, -6.7 ps
+Cells                                     178,369          178,392
+``make ir``, VDD and VSS worst            10.50, 9.96 mV   10.50, 9.96 mV
+========================================= ================ ============
+
+The trial's global-routing database was then routed in detail for the trunk
+and tap nets alone, as above, and so was the trial of f26dd9f with its
+narrow trunk; a third route also gave the tap net the wide rule, with the
+stacks moved along its row from x = 90 to 275 um (12 stacks). All three
+routed without a violation, and the trunk check passes on the first and
+fails on the narrow one (``FAIL clock trunk: 3 nets, 0 M6 segments at 0.160
+um or wider, 5 narrower``). Extracted (OpenRCX with the platform's rules, SS,
+func), late arrivals from the PLL pin:
+
+======================== ============ ============ ====================
+Pin                      Narrow trunk Wide trunk   Wide trunk and tap
+======================== ============ ============ ====================
+clk_trunk_1/A            46.7 ps      46.7 ps      46.7 ps
+clk_trunk_3/A            90.3 ps      90.3 ps      90.3 ps
+clk_core_0/A (level 1)   113.0 ps     113.2 ps     112.4 ps
+clk_core_1/A (level 1)   117.1 ps     117.1 ps     116.9 ps
+======================== ============ ============ ====================
+
+The extraction gives the wide nets the narrow nets' resistance and
+capacitance within 1% (``core_clk_trunk_0``: 944.8 against 941.9 ohm, 6.57
+against 6.59 fF): it reads the routed M6 at the layer's default width, not at
+the non-default rule's. The GDS does carry the width: streamed by the flow's
+``flow/gds.sh`` from that route, ``core_clk_trunk_0``'s M6 is a 0.160 um bar
+from x = 52.924 to 87.968 um at y = 45.056 to 45.216 um, with the moved VDD
+bars 0.128 um above it. So the wide trunk closes the planned width, and neither the flow's
+extraction nor the clock check's, both OpenRCX, credits it with any
+insertion; sign-off's extraction was not examined for it. The wide tap gained under 1 ps and was not taken.
 
