@@ -139,6 +139,64 @@ foreach net [$block getNets] {
 }
 puts "grt: $trunk_guides guides on $upper_nets upper clock nets"
 
+# ------------------------------------------------------------------
+# Lower tree guides
+# ------------------------------------------------------------------
+# The last two tree levels' nets (LOWER_CLOCK_NETS) take M1 to M7 in the
+# gcells of their pins and M6 and M7 across their pins' bounding box, so
+# that their long wires run on M6 and M7 (11.9 and 12.5 ohm/um) rather
+# than M4 and M5 (20.3 and 19.3 ohm/um). On the routed trial of commit
+# f26dd9f the last level's wire took 15.6 ps on the latest register's
+# path, and those nets' resistance scaled by 0.6 read the latest
+# register 6.1 ps earlier (runs/r17_trunk_rows.rst, section 7).
+proc is_lower_clock_net {name} {
+  foreach pattern $::env(LOWER_CLOCK_NETS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set lower_guides 0
+set lower_nets 0
+foreach net [$block getNets] {
+  if {![is_lower_clock_net [$net getName]]} {
+    continue
+  }
+  incr lower_nets
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [pin_gcell $iterm]
+  }
+  set columns [lmap cell $cells {lindex $cell 0}]
+  set rows    [lmap cell $cells {lindex $cell 1}]
+  set boxes {}
+  foreach cell $cells {
+    lassign $cell column row
+    foreach layer $stack {
+      lappend boxes [list $layer [gcell_box $column $column $row $row]]
+    }
+  }
+  set span [gcell_box [tcl::mathfunc::min {*}$columns] [tcl::mathfunc::max {*}$columns] \
+    [tcl::mathfunc::min {*}$rows] [tcl::mathfunc::max {*}$rows]]
+  foreach name {M6 M7} {
+    lappend boxes [list [$tech findLayer $name] $span]
+  }
+  foreach entry $boxes {
+    lassign $entry layer box
+    odb::dbGuide_create $net $layer $layer $box 0
+    incr lower_guides
+  }
+}
+if {$lower_nets == 0} {
+  error "grt: no net matches LOWER_CLOCK_NETS"
+}
+puts "grt: $lower_guides guides on $lower_nets lower clock nets"
+
 source $::env(FLOW_DIR)/stage_report.tcl
 stage_report 7_grt
 
