@@ -81,8 +81,9 @@ proc pin_gcell {iterm} {
   return [list [gcell_index $::grid_x $x] [gcell_index $::grid_y $y]]
 }
 
-proc is_upper_clock_net {name} {
-  foreach pattern $::env(UPPER_CLOCK_NETS) {
+# Whether a name matches any of a list of glob patterns
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
     if {[string match $pattern $name]} {
       return 1
     }
@@ -90,16 +91,23 @@ proc is_upper_clock_net {name} {
   return 0
 }
 
+# The nets that match any of the patterns, each with its guides removed
+proc nets_to_guide {patterns} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[matches_any [$net getName] $patterns]} {
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 set trunk_guides 0
-set upper_nets 0
-foreach net [$block getNets] {
-  if {![is_upper_clock_net [$net getName]]} {
-    continue
-  }
-  incr upper_nets
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
+set upper_nets [nets_to_guide $::env(UPPER_CLOCK_NETS)]
+foreach net $upper_nets {
   set loads {}
   set driver ""
   foreach iterm [$net getITerms] {
@@ -137,7 +145,7 @@ foreach net [$block getNets] {
     incr trunk_guides
   }
 }
-puts "grt: $trunk_guides guides on $upper_nets upper clock nets"
+puts "grt: $trunk_guides guides on [llength $upper_nets] upper clock nets"
 
 # ------------------------------------------------------------------
 # Lower tree guides
@@ -149,25 +157,9 @@ puts "grt: $trunk_guides guides on $upper_nets upper clock nets"
 # f26dd9f the last level's wire took 15.6 ps on the latest register's
 # path, and those nets' resistance scaled by 0.6 read the latest
 # register 6.1 ps earlier (runs/r17_trunk_rows.rst, section 7).
-proc is_lower_clock_net {name} {
-  foreach pattern $::env(LOWER_CLOCK_NETS) {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set lower_guides 0
-set lower_nets 0
-foreach net [$block getNets] {
-  if {![is_lower_clock_net [$net getName]]} {
-    continue
-  }
-  incr lower_nets
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
+set lower_nets [nets_to_guide $::env(LOWER_CLOCK_NETS)]
+foreach net $lower_nets {
   set cells {}
   foreach iterm [$net getITerms] {
     lappend cells [pin_gcell $iterm]
@@ -192,10 +184,10 @@ foreach net [$block getNets] {
     incr lower_guides
   }
 }
-if {$lower_nets == 0} {
+if {[llength $lower_nets] == 0} {
   error "grt: no net matches LOWER_CLOCK_NETS"
 }
-puts "grt: $lower_guides guides on $lower_nets lower clock nets"
+puts "grt: $lower_guides guides on [llength $lower_nets] lower clock nets"
 
 source $::env(FLOW_DIR)/stage_report.tcl
 stage_report 7_grt
