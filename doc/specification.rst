@@ -454,7 +454,7 @@ any other M6 shape, 0.304 um in all, and the stacks' bars of the two nets,
 moved, the run on that rail meets bars 0.27 um to either side. Every rail
 keeps a stack at every strap of its net: leaving the seven stacks out
 instead read 21.1 mV on VDD at placement, against 9.46 mV
-(runs/r17_trunk_rows.rst, section 6).
+(runs/r17_trunk_rows.rst, section 7).
 
 The M8 straps are 0.40 um wide. Over the rows each lies on a rail of its
 own net, one strap per net every six rows, so that it meets that rail's

@@ -35,6 +35,7 @@ set before [read_snapshot $::env(BUILD_DIR)/8_route_cells.txt]
 global_route -start_incremental
 buffer_ports_without_buffer $::env(PORT_BUFFER_CELL) $::env(PORT_BUFFER_SKIP)
 repair_design
+split_slow_nets $::env(ECO_SLEW_CELL) $::env(ECO_SLEW_MARGIN)
 if {$::env(SETUP_REPAIR)} {
   repair_timing -setup -repair_tns $::env(ECO_SETUP_TNS) -max_utilization 75
 }

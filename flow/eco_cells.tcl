@@ -145,6 +145,111 @@ proc buffer_ports_without_buffer {cell skip} {
 }
 
 # ------------------------------------------------------------------
+# Slew on the extracted wires
+# ------------------------------------------------------------------
+# repair_design here sees no estimated parasitics (EST-0027) and judges
+# slew on the pins' loads alone, so a long routed net near the limit
+# passes it, and the detailed routing after the ECO, which routes the
+# whole block again, can take it over: in run r17 net5673 (50 loads)
+# read 304.8 ps at eco start and 323.3 ps at FF after that routing,
+# against 320 ps (runs/r17_trunk_rows.rst, section 3). Every signal net
+# with a load pin within margin percent of its Liberty slew limit on the
+# extracted wires therefore gets a buffer for the half of its loads
+# farthest from the driver, at their centre, or halfway to its one load.
+proc split_slow_nets {cell margin} {
+  set block [ord::get_db_block]
+  set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  if {[[ord::get_db] findMaster $cell] == "NULL"} {
+    error "eco: no cell $cell"
+  }
+  set report [file join $::env(REPORT_DIR) 8_eco_slew_margin.txt]
+  set out [open $report w]
+  # The limit of the block's worst slew check, the cells' Liberty limit
+  # (320 ps), in the SDC's time unit as the pins' slews are
+  set limit [sta::max_slew_check_limit]
+  if {![string is double -strict $limit] || $limit <= 0} {
+    error "eco: no slew limit in the timing views"
+  }
+  set bound [expr {(1.0 - $margin / 100.0) * $limit}]
+  set nets [dict create]
+  set pins 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] != "input"} {
+      continue
+    }
+    incr pins
+    set slew [get_property $pin slew_max]
+    if {$slew > $bound} {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      puts $out [format "%-50s %8.1f, bound %.1f, limit %.1f" [get_full_name $pin] $slew $bound $limit]
+    }
+  }
+  close $out
+  if {$pins == 0} {
+    error "eco: no input pins to judge for slew"
+  }
+  set split 0
+  set skipped {}
+  foreach name [dict keys $nets] {
+    # The database keeps a bracket of a name escaped
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net == "NULL"} {
+      error "eco: no net $name in the database"
+    }
+    if {[$net getSigType] == "CLOCK" || [$net isSpecial]} {
+      lappend skipped $name
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver == "" || [llength $loads] == 0} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set ranked {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+    }
+    if {[llength $ranked] == 1} {
+      # A single load takes a buffer halfway along the net
+      set far $ranked
+      lassign [lindex $ranked 0] distance iterm x y
+      set location [nearest_row_point [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]]
+    } else {
+      set far [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+      set sx 0.0
+      set sy 0.0
+      foreach entry $far {
+        set sx [expr {$sx + [lindex $entry 2]}]
+        set sy [expr {$sy + [lindex $entry 3]}]
+      }
+      set location [nearest_row_point [expr {round($sx / [llength $far])}] [expr {round($sy / [llength $far])}]]
+    }
+    set pins [lmap entry $far {
+      set iterm [lindex $entry 1]
+      get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    set tag [regsub -all {[^A-Za-z0-9_]} $name _]
+    insert_buffer -buffer_cell $cell -net $name -load_pins $pins -location $location \
+      -buffer_name slew_split_$tag -net_name slew_split_net_$tag
+    incr split
+  }
+  puts "eco: [dict size $nets] nets within $margin% of a slew limit on the extracted wires, $split split, clock nets left to the tree: [join $skipped {, }] (report $report)"
+  return $split
+}
+
+# ------------------------------------------------------------------
 # Legalizing new cells only
 # ------------------------------------------------------------------
 # Cells that are as they were in the snapshot are locked while the

@@ -156,7 +156,7 @@ puts "grt: $trunk_guides guides on [llength $upper_nets] upper clock nets"
 # than M4 and M5 (20.3 and 19.3 ohm/um). On the routed trial of commit
 # f26dd9f the last level's wire took 15.6 ps on the latest register's
 # path, and those nets' resistance scaled by 0.6 read the latest
-# register 6.1 ps earlier (runs/r17_trunk_rows.rst, section 7).
+# register 6.1 ps earlier (runs/r17_trunk_rows.rst, section 8).
 set lower_guides 0
 set lower_nets [nets_to_guide $::env(LOWER_CLOCK_NETS)]
 foreach net $lower_nets {

@@ -719,7 +719,7 @@ set m4_pads   [fix_even_m4_pads]
 # then meets bars 0.27 um to either side, and every rail keeps its
 # stacks; leaving them out fed a 38 um stretch of rail from its ends
 # only, which read 21.1 mV of drop at placement (runs/r17_trunk_rows.rst,
-# section 6).
+# section 7).
 set points $::env(TRUNK_POINTS)
 if {[llength $points] != 2 * $::env(TRUNK_STAGES)} {
   error "pdn: TRUNK_POINTS has [llength $points] numbers for $::env(TRUNK_STAGES) trunk stages"

@@ -194,6 +194,11 @@ APB_SHIFT_HOLD_UNCERTAINTY_PS = 30
 # percent: run r09 ended with 186 pins over 320 ps at SS after routing
 SLEW_MARGIN        = 20
 CAP_MARGIN         = 10
+# The ECO splits each net whose slew on the extracted wires lies within
+# ECO_SLEW_MARGIN percent of its limit, with a buffer of ECO_SLEW_CELL,
+# ahead of its routing of the whole block (eco_cells.tcl, split_slow_nets)
+ECO_SLEW_MARGIN    = 10
+ECO_SLEW_CELL      = BUFx12f_ASAP7_75t_R
 SCAN_HOLD_CELLS    = HB4xp67_ASAP7_75t_R 34 HB1xp67_ASAP7_75t_R 12
 SETUP_REPAIR_TNS   = 10
 # Share of setup-violating endpoints that the ECO's repair works on, in

@@ -362,7 +362,7 @@ the clock stage also centres over a memory and moves 17.3 and 23.3 um to a
 strap pair's spot. That listing was incomplete: it matched leaf drivers to
 their last-level buffer by instance name, and names with brackets did not
 match, so every clock gate under ``u_rank.g_matrix[...]`` was left out. Read
-again by pin (r17 record, section 4), the latest registers, 353.6 ps as
+again by pin (r17 record, section 5), the latest registers, 353.6 ps as
 ``make check-clocks`` read, hang on ``u_rank.g_matrix[7].u_gate.u_icg_leaf1``
 and four more of the rank engine's gates under clk_core_0_1_3_2, whose input
 arrives at 251.5 ps, an ordinary time; the third-level displacements come

@@ -31,7 +31,162 @@ which of the equal tie-low nets 12 tie-cell pins are named by (12 lines of
 reads as the trial of f26dd9f in r16's section 6 (setup +0.1 ps at SS, hold
 -5.7 ps at FF, 178,369 cells).
 
-4 The latest branch, read by pin
+2 Stages
+========
+
+Stage times and peak memory, from the run's ``reports/runtime.txt``:
+
+============== ======== ======== ============
+Stage          Threads  Time (s) Peak (MB)
+============== ======== ======== ============
+1_synth        14       143      1,076
+2_scan         14       7        539
+3_floorplan    14       13       612
+4_pdn          14       181      1,233
+4_pdn_grid     14       63       n/a
+5_place        14       218      1,775
+6_1_tree       14       23       1,472
+6_2_shift      14       255      3,241
+6_3_repair     14       428      3,758
+7_grt          14       494      5,037
+8_route        14       2,350    26,195
+8_eco_shift    14       238      6,256
+8_eco          14       373      6,166
+8_eco_route    14       2,320    25,899
+8_eco_vt       14       225      4,593
+8_eco_vt_apply 14       6        702
+9_final        14       292      7,126
+9_gds          14       32       2,015
+9_timing_shift 14       156      6,014
+============== ======== ======== ============
+
+The placement's timing reports (24 s and 25 s) are not in the table. From
+synthesis to GDS the stages took 2 h 8 min (7,710 s), against r16's 3 h 21 min
+on the same thread count; the machine carried less beside it. Both detailed
+routings ended with no violation, the first after 39 min and the ECO's after
+39 min, at 26.2 and 25.9 GB. The flow's own figures after the final stage
+(``9_final.txt`` and ``9_final_shift.txt``, both corners from the final
+SPEF):
+
+======================== ============ ============
+Figure                   func         shift
+======================== ============ ============
+Setup WNS at SS          +6.8 ps      +4,712.4 ps
+Hold WNS at SS           +20.2 ps     +15.4 ps
+Hold WNS at FF           +6.2 ps      +6.2 ps
+TNS                      0            0
+Cells                    181,299
+SLVT share               2.8%
+======================== ============ ============
+
+3 Sign-off
+==========
+
+The whole ``signoff run signoff/pinedale_csi.toml --record -j 14`` started at
+18:51 UTC on the final database and ended SIGNOFF FAIL after 6,467 s (1 h
+48 min, 20:39 UTC): 26 checks passed and electrical failed; lock is N/A in
+the clone, which has no locked copy beside it to compare, and antenna is N/A,
+since the kit has no antenna rules.
+
+::
+
+   SIGNOFF FAIL pinedale_csi (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   fail slew/func/FF: 11 pins over; worst _203783_/A1 0.3233 ns (at most 0.32), _203801_/B 0.3233 ns (at most 0.32)
+   fail slew/shift/FF: 11 pins over; worst _203783_/A1 0.3233 ns (at most 0.32), _203801_/B 0.3233 ns (at most 0.32)
+
+All eleven pins are loads of one net, ``net5673``, 50 loads driven by the
+repair buffer ``load_slew5673`` (BUFx16f, RVT). On the extracted wires at the
+ECO's start (``8_eco_start.spef``) its worst load read 304.8 ps at FF, under
+the 320 ps limit, and the ECO's ``repair_design`` left it; the ECO's detailed
+routing, which routes the whole block again, then took it to 323.3 ps. That
+repair cannot have seen it: it runs with no estimated parasitics (its
+EST-0027 warning) and so judges slew on the pins' loads alone, and with a
+10% margin it found five other nets and not this one. The same net at SS
+and TT reads 307.5 and 306.9 ps. Its driver's SLVT twin, the only change
+that needs no routing, brings it to 320.9 ps, still over. r16's sign-off
+passed electrical on the same flow; the slack of this net is a matter of
+where its wires fall.
+
+The ECO now splits every signal net whose load slew on the extracted wires
+lies within ``ECO_SLEW_MARGIN`` (10%) of the limit, buffering the half of its
+loads farthest from the driver, or a single load halfway
+(``flow/eco_cells.tcl``, ``split_slow_nets``). The ECO's repair step (``flow/eco.tcl``,
+which stops before the routing; two threads) on r17's database at the ECO's start
+lists 24 pins on five nets and splits all five, ``net5673`` from 50 loads to
+25 and a buffer; it has not been through the ECO's routing or a sign-off.
+
+Worst slack of each mode and corner (sign-off, extracted wires, ns):
+
+====== ====== ========== ==========
+Mode   Corner Setup      Hold
+====== ====== ========== ==========
+func   SS     +0.006826  +0.026953
+func   TT     +0.154629  +0.014437
+func   FF     +0.212098  +0.006168
+shift  SS     +4.712371  +0.015450
+shift  TT     +4.807217  +0.014437
+shift  FF     +4.857490  +0.006168
+====== ====== ========== ==========
+
+TNS is 0 in every mode and corner: ``slack`` passes 42 of 42 items. Clocks
+passes 13 of 13, routing 6 of 6, lvs 7 of 7, grid 11 of 11, and the drc deck,
+on 206 of the die's 1,026 windows, found no marker in a rule that stock
+blocks keep (99,876 markers in 23 rules that stock blocks break too). Power
+is 113.2 mW. The static drop:
+
+====== ======= ======= =========================================
+Net    Drop    Limit   Worst point
+====== ======= ======= =========================================
+VDD    1.84%   2%      12.9 mV at u_chstore.g_antenna[3].g_bank[2]
+VSS    1.82%   2%      12.8 mV at clk_core_1_0_0_3
+VDDPLL 0.76%   2%      5.33 mV at the PLL
+VSSPLL 0.80%   2%      5.62 mV at the PLL
+====== ======= ======= =========================================
+
+``--record`` wrote its 18 figures to the clone's ``runs/signoff.csv``: setup
+slack 0.006826 ns, hold slack 0.006168 ns, cell area 27,804.7 um2, wire
+1,331,240 um, 127,628 timed endpoints, 24 exceptions over 1,040 endpoints.
+Since r17 did not pass, the repository's ``runs/signoff.csv`` stays r16's.
+
+4 Project checks
+================
+
+Beside the sign-off, from 18:52 UTC, the clone ran the project's checks on
+the final database (four threads each):
+
+================================== ==================== ============ =========
+Check                              r17                  r16          Limit
+================================== ==================== ============ =========
+Func insertion at SS, TT, FF       352.6, 288.0,        367.5,       350 ps
+                                   255.9 ps             303.6,
+                                                        272.5 ps
+Func skew at SS, TT, FF            50.9, 45.7, 43.8 ps  65.6, 61.1,  80 ps
+                                                        60.1 ps
+Memories' insertion at SS (func)   343.8 ps             346.4 ps     350 ps
+Shift insertion at SS              395.5 ps             393.7 ps     350 ps
+Shift memories' insertion at SS    359.7 ps             362.1 ps     350 ps
+Shift skew at SS, TT, FF           77.9, 45.7, 43.8 ps  76.2, 61.1,  80 ps
+                                                        60.1 ps
+Register clock-pin slew at TT      52.9 ps              52.8 ps      60 ps
+Reference route at SS              9.3 ps               9.3 ps       25 ps
+Clock trunk at 0.160 um on M6      0 of 9 segments      0 of 9       every one
+SLVT share                         2.8%                 2.8%         32%
+Utilization                        56.7%                56.7%        70%
+Scan shift, 64 chains              pass, 29,311 flops   pass         pass
+Four-state reset, RTL and gates    pass                 pass         pass
+Reserved M7 tracks, PLL keep-out   pass                 pass         empty
+================================== ==================== ============ =========
+
+The halved last-level regions take 14.9 ps off func insertion at SS and
+14.7 ps off its skew, and the routed trial of section 5 read within 1 ps of
+this final layout (353.6 and 51.9 ps); the ECO stages did not move the tree.
+Func insertion at SS still misses by 2.6 ps, at the same register,
+``u_rank.g_matrix[7].g_off_diagonal.held_re[23]_reg``. In shift the latest
+register is an APB register, ``u_regs.g_cand[6].field_q[1]_reg``, whose
+tree the clock stage delays to the core tree's mean arrival (specification,
+section 6).
+
+5 The latest branch, read by pin
 ================================
 
 The routed trial of f26dd9f (r16 record, section 6: r16's placement, four
@@ -70,14 +225,14 @@ drivers: it ranks the gates under clk_core_1_0_0_0 and clk_core_1_1_0_0
 first, at 406.5 and 405.1 ps. The estimate serves for a tree's shape, but
 not for the last few picoseconds.
 
-5 Clock gates upsized on extracted wires
+6 Clock gates upsized on extracted wires
 ========================================
 
 If the estimate cannot rank the latest gates, the routed database can: the
 latest leaf drivers were upsized on the trial's extracted wires, in an
 OpenSTA session at SS, each round taking every leaf driver whose latest
 register lay over a limit to the next cell of ICGx5, ICGx6p67DC, ICGx8DC (or
-BUFx4f, BUFx6f), for four rounds. Alone, the five gates of section 4 read
+BUFx4f, BUFx6f), for four rounds. Alone, the five gates of section 5 read
 343.1 ps at ICGx6p67DC; but the DC gates' clock pins take 5.94 fF against
 2.20 fF, and every gate that grows loads its parent's net:
 
@@ -94,7 +249,7 @@ with every gate at ICGx8DC (r16 record, section 6). Upsizing gates is not a
 fix here, and the script was not taken into the flow; it stays as
 ``runs/trials/r17_clock_eco.tcl``, run by ``runs/trials/r17_clock_eco_run.tcl``.
 
-6 Rows for a wide trunk
+7 Rows for a wide trunk
 =======================
 
 The plan runs the trunk on M6 at 0.160 um (specification, clock structure;

@@ -2,7 +2,7 @@
 # r17_clock_eco.tcl
 # Trial: late leaf drivers of the core clock, upsized on extracted wires
 # ==================================================================
-# A trial of run r17 (runs/r17_trunk_rows.rst, section 5), not part of
+# A trial of run r17 (runs/r17_trunk_rows.rst, section 6), not part of
 # the flow: it made the latest register later in every round, and no
 # stage sources it. runs/trials/r17_clock_eco_run.tcl ran it on a routed
 # database with its SPEF at SS.

@@ -1,6 +1,6 @@
 # ==================================================================
 # r17_clock_eco_run.tcl
-# Trial driver of runs/trials/r17_clock_eco.tcl (r17 record, section 5)
+# Trial driver of runs/trials/r17_clock_eco.tcl (r17 record, section 6)
 # ==================================================================
 # make tcl SCRIPT=runs/trials/r17_clock_eco_run.tcl with TRIAL_DB (a
 # routed database), TRIAL_SPEF (its extraction) and CLOCK_ECO_LIMIT_PS
