@@ -95,7 +95,7 @@ of writing, and section 2 gives the runs.
 ===== ======== ==================================== ====================================== ============================== ==========
 ID    Severity Failing case                         Fix                                    Covered by                     Status
 ===== ======== ==================================== ====================================== ============================== ==========
-DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  368 ps (r16)
+DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  353 ps (r17)
                reads 411 ps at SS against a budget  the tap net's 167 um and slew get a    routed, extracted layout
                of 335 ps; even all-M6 wiring reads  row of their own; M7 at 12.5 ohm/um,
                about 356 ps                         not half of M5
@@ -103,9 +103,9 @@ DR-15 high     A 0.160 um M6 trunk cannot pass the  Trunk stages at fixed points
                grid's stack pads: 0.238 um between  rails; along each M6 run the grid      (M6 width 0.160 um); ``make    trial
                the nets' bars, 0.304 um needed      moves the rail's stack middles half    ir``                           (r17)
                                                     a row up (specification, 7)
-DR-16 med-high Skew 85 ps at SS: tap halves 17.5    Leaf loads and level wire lengths      ``check-clocks`` skew at SS    66 ps,
+DR-16 med-high Skew 85 ps at SS: tap halves 17.5    Leaf loads and level wire lengths      ``check-clocks`` skew at SS    51 ps,
                ps apart, level wires 9 to 65 um,    to balance; a one-register gate clone
-               one-register clones 33 ps early      is the early end                                                      passes (r16)
+               one-register clones 33 ps early      is the early end                                                      passes (r17)
 DR-17 high     Shift SDC held scan_en at the port,  The flow's shift timing and the clock  ``check-clocks`` in shift:     fixed in
                so the clock gates passed no rising  check hold it at the scan flops'       every register measured on     the flow
                edge and 80% of the registers were   select pins; resets held released      its rising edge
@@ -145,6 +145,19 @@ any of them), and the M9, M8 and via spacings against the kit's rules.
 
 2 Status of the covering runs
 =============================
+
+Run r17 (``runs/r17_trunk_rows.rst``) is ``make signoff`` in a fresh clone
+of commit 83d0d13, r16's flow with those halved last-level regions (commit
+f26dd9f). Its sign-off fails ``electrical`` alone (one net's slew at FF,
+323.3 ps against 320 ps, after the ECO's routing moved its wires) and passes
+``slack`` and ``ir`` (VDD 1.84%, DR-20; VSS 1.82% at clk_core_1_0_0_3,
+DR-13). ``check-clocks`` reads func insertion 352.6 ps at SS, 288.0 ps at TT
+and 255.9 ps at FF (DR-14 stays open), func skew 50.9, 45.7 and 43.8 ps
+(DR-16 passes), shift skew 77.9, 45.7 and 43.8 ps (DR-18 passes) and
+register clock pins at most 52.9 ps at TT; ``check-layout`` fails the trunk
+width (DR-15). The trunk rows of commits ab75897 and 38f70a7 (DR-15) and the
+lower tree levels on M6 and M7 of commit 75f2c88 (DR-14) are in trial builds
+only (its record, sections 7 and 8). The r16 status follows.
 
 Run r16 (``runs/r16_shift_allowance.rst``) is ``make signoff`` in a fresh
 clone of commit 9db2c5d, r15's flow with the ECO shift step's 30 ps hold

@@ -695,8 +695,18 @@ SS, hold +3.6 ps at FF, shift hold +18.0 ps at SS and a static drop of 1.84%
 on VDD and 1.81% on VSS. The project's checks failed only clock insertion at
 SS (367.5 ps) and the trunk width; shift skew passes at every corner
 (runs/r16_shift_allowance.rst). It has 181,597 cells at 56.7% utilization,
-2.8% of them SLVT. Commit f26dd9f's halved last-level regions (section 6.1)
-read 353.6 ps of insertion at SS on a routed trial, not yet in a full run.
+2.8% of them SLVT.
+
+Run r17, ``make THREADS=14 signoff`` in a fresh clone of commit 83d0d13
+(r16's flow with the halved last-level regions of section 6.1, commit
+f26dd9f), ended SIGNOFF FAIL on ``electrical`` alone: one net of 50 loads
+read 323.3 ps of slew at FF against 320 ps after the ECO's routing of the
+whole block; slack passes (func setup +6.8 ps at SS, hold +6.2 ps at FF) and
+the static drop is 1.84% on VDD and 1.82% on VSS. Its clock insertion at SS
+is 352.6 ps, skew 50.9 ps (runs/r17_trunk_rows.rst). It has 181,299 cells at
+56.7% utilization, 2.8% of them SLVT. The trunk rows of section 7, the lower
+tree levels on M6 and M7 and the ECO's slew split came after it and have
+not been through a full run.
 
 The RTL is frozen at commit c68834b. The die outline of section 5.1 was set
 from that RTL. A later RTL change needs a reason from a report, a review

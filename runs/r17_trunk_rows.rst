@@ -177,6 +177,13 @@ Four-state reset, RTL and gates    pass                 pass         pass
 Reserved M7 tracks, PLL keep-out   pass                 pass         empty
 ================================== ==================== ============ =========
 
+``make signoff`` ended at 20:56 UTC with exit status 2 after 14,528 s, on the
+project checks' misses above (clock insertion at SS, trunk width). The
+clone's ``make views`` (549 s, beside the sign-off) built the hand-off views,
+and ``make check-views`` passed: 426 signal pins match the layout, 1,913
+reserved M7 tracks open, and each corner's model, written in a session of
+its own, matches flat timing over 574 slacks within 0.0 ps.
+
 The halved last-level regions take 14.9 ps off func insertion at SS and
 14.7 ps off its skew, and the routed trial of section 5 read within 1 ps of
 this final layout (353.6 and 51.9 ps); the ECO stages did not move the tree.
@@ -333,10 +340,14 @@ clock stage, the trial reads:
 Figure, global routing                    Trial of f26dd9f Trial
                                           (r16 section 6)
 ========================================= ================ ============
-Setup at SS, hold at FF                   +0.1, -5.7 ps    +0.2, -6.7 ps
-Cells                                     178,369          178,392
+Setup at SS, hold at FF                   +0.1, -5.7 ps    +0.1, -6.7 ps
+Cells                                     178,369          178,390
 ``make ir``, VDD and VSS worst            10.50, 9.96 mV   10.50, 9.96 mV
 ========================================= ================ ============
+
+(The message of commit 38f70a7 gives setup +0.2 ps and 178,392 cells, the
+figures of the first trial build with the misplaced stages; the rebuilt
+build's are in the table.)
 
 The trial's global-routing database was then routed in detail for the trunk
 and tap nets alone, as above, and so was the trial of f26dd9f with its
@@ -366,3 +377,32 @@ bars 0.128 um above it. So the wide trunk closes the planned width, and neither 
 extraction nor the clock check's, both OpenRCX, credits it with any
 insertion; sign-off's extraction was not examined for it. The wide tap gained under 1 ps and was not taken.
 
+
+8 The lower tree levels on M6 and M7
+====================================
+
+On the latest register's path the last level's net takes 15.6 ps and the
+third level's 3.6 ps (section 5). Those nets route mostly on M4 and M5
+(``clk_core_0_1_3_2_net``: 44.5 um of M4 and 27.4 um of M5, 20 loads), at
+20.3 and 19.3 ohm/um in the platform's layer table, where M6 and M7 have 11.9
+and 12.5 ohm/um. A what-if on the routed trial of f26dd9f: the resistance of
+the 167 third- and last-level nets scaled by 0.6 in its SPEF, the rest as
+extracted, read at SS in func:
+
+================================ ============ ============
+Figure                           As routed    Resistance
+                                              x 0.6
+================================ ============ ============
+Latest register                  353.6 ps     347.5 ps
+99.9th percentile                350.2 ps     343.5 ps
+Earliest register                301.7 ps     299.8 ps
+Spread                           51.9 ps      47.7 ps
+================================ ============ ============
+
+Global routing now gives these nets (``LOWER_CLOCK_NETS``) M1 to M7 in their
+pins' gcells and M6 and M7 across their pins' bounding box (``flow/grt.tcl``,
+commit 75f2c88), so that detailed routing draws their long wires on M6 and
+M7. A trial build from the trunk-row trial's clock stage (section 7) routed
+globally as that trial did (setup +0.1 ps at SS, hold -6.7 ps at FF, no
+overflow, 18.06% of resources), with 20,242 guides on the 167 nets; its
+detailed routing (five threads, nice 10) started at 19:33 UTC.
