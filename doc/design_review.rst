@@ -155,9 +155,11 @@ DR-13). ``check-clocks`` reads func insertion 352.6 ps at SS, 288.0 ps at TT
 and 255.9 ps at FF (DR-14 stays open), func skew 50.9, 45.7 and 43.8 ps
 (DR-16 passes), shift skew 77.9, 45.7 and 43.8 ps (DR-18 passes) and
 register clock pins at most 52.9 ps at TT; ``check-layout`` fails the trunk
-width (DR-15). The trunk rows of commits ab75897 and 38f70a7 (DR-15) and the
-lower tree levels on M6 and M7 of commit 75f2c88 (DR-14) are in trial builds
-only (its record, sections 7 and 8). The r16 status follows.
+width (DR-15). The trunk rows of commits ab75897 and 38f70a7 pass the trunk
+check on a routed trial build before the ECO stages, which also routed the
+lower tree levels on M6 and M7 (commit 75f2c88) and read 353.4 ps at SS, no
+gain, so that change was taken out (its record, sections 7 and 8). The r16
+status follows.
 
 Run r16 (``runs/r16_shift_allowance.rst``) is ``make signoff`` in a fresh
 clone of commit 9db2c5d, r15's flow with the ECO shift step's 30 ps hold

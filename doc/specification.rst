@@ -704,9 +704,9 @@ read 323.3 ps of slew at FF against 320 ps after the ECO's routing of the
 whole block; slack passes (func setup +6.8 ps at SS, hold +6.2 ps at FF) and
 the static drop is 1.84% on VDD and 1.82% on VSS. Its clock insertion at SS
 is 352.6 ps, skew 50.9 ps (runs/r17_trunk_rows.rst). It has 181,299 cells at
-56.7% utilization, 2.8% of them SLVT. The trunk rows of section 7, the lower
-tree levels on M6 and M7 and the ECO's slew split came after it and have
-not been through a full run.
+56.7% utilization, 2.8% of them SLVT. The trunk rows of section 7 and the
+ECO's slew split came after it and have not been through a full run; a
+routed trial build with the trunk rows passes the trunk check.
 
 The RTL is frozen at commit c68834b. The die outline of section 5.1 was set
 from that RTL. A later RTL change needs a reason from a report, a review

@@ -119,7 +119,7 @@ foreach net $upper_nets {
     }
   }
   # A trunk net's M6 run lies on its driver's lower rail, whose stacks
-  # the grid leaves out along the run (pdn.tcl): its guide takes the
+  # the grid moves aside along the run (pdn.tcl): its guide takes the
   # gcell rows within 0.2 um of that rail, which can be a gcell edge.
   lassign $driver column0 row0
   set m6_rows [list $row0 $row0]
@@ -146,48 +146,6 @@ foreach net $upper_nets {
   }
 }
 puts "grt: $trunk_guides guides on [llength $upper_nets] upper clock nets"
-
-# ------------------------------------------------------------------
-# Lower tree guides
-# ------------------------------------------------------------------
-# The last two tree levels' nets (LOWER_CLOCK_NETS) take M1 to M7 in the
-# gcells of their pins and M6 and M7 across their pins' bounding box, so
-# that their long wires run on M6 and M7 (11.9 and 12.5 ohm/um) rather
-# than M4 and M5 (20.3 and 19.3 ohm/um). On the routed trial of commit
-# f26dd9f the last level's wire took 15.6 ps on the latest register's
-# path, and those nets' resistance scaled by 0.6 read the latest
-# register 6.1 ps earlier (runs/r17_trunk_rows.rst, section 8).
-set lower_guides 0
-set lower_nets [nets_to_guide $::env(LOWER_CLOCK_NETS)]
-foreach net $lower_nets {
-  set cells {}
-  foreach iterm [$net getITerms] {
-    lappend cells [pin_gcell $iterm]
-  }
-  set columns [lmap cell $cells {lindex $cell 0}]
-  set rows    [lmap cell $cells {lindex $cell 1}]
-  set boxes {}
-  foreach cell $cells {
-    lassign $cell column row
-    foreach layer $stack {
-      lappend boxes [list $layer [gcell_box $column $column $row $row]]
-    }
-  }
-  set span [gcell_box [tcl::mathfunc::min {*}$columns] [tcl::mathfunc::max {*}$columns] \
-    [tcl::mathfunc::min {*}$rows] [tcl::mathfunc::max {*}$rows]]
-  foreach name {M6 M7} {
-    lappend boxes [list [$tech findLayer $name] $span]
-  }
-  foreach entry $boxes {
-    lassign $entry layer box
-    odb::dbGuide_create $net $layer $layer $box 0
-    incr lower_guides
-  }
-}
-if {[llength $lower_nets] == 0} {
-  error "grt: no net matches LOWER_CLOCK_NETS"
-}
-puts "grt: $lower_guides guides on [llength $lower_nets] lower clock nets"
 
 source $::env(FLOW_DIR)/stage_report.tcl
 stage_report 7_grt

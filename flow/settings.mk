@@ -173,9 +173,6 @@ APB_TREE_LEVELS    = 4 BUFx12f_ASAP7_75t_SL
 QUIET_SPOT_RANGE   = 12
 # Trunk and upper tree nets, routed on M6 and M7 under the trunk rule
 UPPER_CLOCK_NETS   = core_clk_trunk_* core_clk_tap clk_core_?_net clk_core_?_?_net
-# The two lower tree levels' nets, routed on M6 and M7 inside their pins'
-# bounding box (grt.tcl)
-LOWER_CLOCK_NETS   = clk_core_?_?_?_net clk_core_?_?_?_?_net
 SETUP_REPAIR       = 1
 HOLD_REPAIR        = 1
 HOLD_MARGIN_PS     = 10

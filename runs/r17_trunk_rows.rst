@@ -399,10 +399,43 @@ Earliest register                301.7 ps     299.8 ps
 Spread                           51.9 ps      47.7 ps
 ================================ ============ ============
 
-Global routing now gives these nets (``LOWER_CLOCK_NETS``) M1 to M7 in their
-pins' gcells and M6 and M7 across their pins' bounding box (``flow/grt.tcl``,
-commit 75f2c88), so that detailed routing draws their long wires on M6 and
+Commit 75f2c88 gave these nets (``LOWER_CLOCK_NETS``) M1 to M7 in their
+pins' gcells and M6 and M7 across their pins' bounding box in global routing
+(``flow/grt.tcl``), so that detailed routing drew their long wires on M6 and
 M7. A trial build from the trunk-row trial's clock stage (section 7) routed
 globally as that trial did (setup +0.1 ps at SS, hold -6.7 ps at FF, no
-overflow, 18.06% of resources), with 20,242 guides on the 167 nets; its
-detailed routing (five threads, nice 10) started at 19:33 UTC.
+overflow, 18.06% of resources), with 20,242 guides on the 167 nets, and was
+routed in detail on five threads (nice 10): no violation after 5,334 s, at
+24.5 GB. ``clk_core_0_1_3_2_net`` then has 32.2 um of M6 and 36.7 um of M7
+and 3.6 um of M4 and M5, against 71.9 um of M4 and M5 before. ``make
+check-layout`` on that database passes every item, the trunk among them:
+
+::
+
+   PASS clock trunk: 3 nets, 5 M6 segments at 0.160 um or wider, 0 narrower; wire by layer: M4 1.3 um, M6 104.3 um, M5 2.0 um, M3 0.6 um, M7 83.6 um, M2 0.3 um
+   PASS M7 reserved tracks: 1913 of 5738 tracks blocked, 0 missing, 0 stray, 0 signal and 0 power shapes on them
+
+So the wide trunk routes clean in the full design. ``make check-clocks`` on
+it (``8_route.odb``, before the ECO stages, extracted by the check):
+
+================================ ============== ============== =========
+Figure, func                     r17 (final)    Trial (routed) Limit
+================================ ============== ============== =========
+Insertion at SS, latest flop     352.6 ps       353.4 ps       350 ps
+Skew at SS                       50.9 ps        51.0 ps        80 ps
+Memories' insertion at SS        343.8 ps       340.4 ps       350 ps
+Insertion at TT                  288.0 ps       287.8 ps       350 ps
+Insertion at FF                  255.9 ps       255.4 ps       350 ps
+Register clock-pin slew, TT      52.9 ps        51.5 ps        60 ps
+================================ ============== ============== =========
+
+The M6 and M7 routes gained nothing. Under clk_core_0_1_3_2 the buffer's
+input came 2.5 ps later (254.0 against 251.5 ps, after the third level's
+climb to M6 and M7), and its gates' clock inputs 0.4 ps later (301.4 against
+301.0 ps), so the last level's own stage gained 2.1 ps; the latest register
+is now a despreader register under clk_core_1_0_0_0 (353.4 ps, in OpenSTA on
+the trial's own extraction as in section 5). The resistance
+what-if left out the vias of each climb and the routes' new shapes. Shift
+figures on this database carry the clock stage's delay chain and are not
+given. The lower-level guides were taken out of the flow again; the trunk
+rows stay.

@@ -52,9 +52,11 @@ The commits after 83d0d13, none yet through a full run:
   global routing), and its trunk nets, routed alone, pass the trunk check
   (r17 record, section 7). The extraction reads the wide wire at the narrow
   width, so it gains no insertion there.
-- 75f2c88, 690f653: the last two tree levels routed on M6 and M7; scaling
-  those nets' resistance by 0.6 on a routed trial's SPEF read the latest
-  register 6.1 ps earlier (347.5 ps). A trial build of it is being routed.
+- 75f2c88 routed the last two tree levels on M6 and M7; a trial build of it
+  with the trunk rows, routed in detail with no violation, read func
+  insertion 353.4 ps at SS (no gain), and the change was taken out again.
+  That build passes every `check-layout` item, the 0.160 um trunk among them
+  (5 M6 segments, 0 narrower; r17 record, section 8).
 - 1c82334: the ECO splits every net within 10% of its slew limit on the
   extracted wires, for r17's electrical miss (r17 record, section 3).
 
@@ -99,10 +101,11 @@ Open, with the cause of each in `signoff/pending` and the run record:
   (r09), 378.4, 424.9, 364.6, 369.0, 367.7 and 367.5 ps (r10 to r16); ten
   tree shapes at the clock stage, upsizing the latest gates on extracted
   wires (later in every round) and the wide trunk (no extracted gain) did not
-  close it; the lower levels on M6 and M7 (75f2c88) are in trial. In shift
+  close it, nor did the lower levels on M6 and M7 (353.4 ps routed). In shift
   the APB tree arrives last at SS (395.5 ps in r17).
 - Trunk width: no full run has the 0.160 um M6 trunk yet (DR-15); the grid
-  and the flow for it are in commits ab75897 and 38f70a7.
+  and the flow for it are in commits ab75897 and 38f70a7, and a routed trial
+  build passes the trunk check.
 
 Known weaknesses:
 - Mutant 8, the CORDIC normalization constant, survives: it changes no output
