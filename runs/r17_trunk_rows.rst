@@ -15,7 +15,10 @@ Run r17 is ``make THREADS=14 signoff`` in a fresh clone of commit 83d0d13,
 with an empty HOME, on the frozen RTL of commit c68834b. Every stage runs from
 synthesis, on fourteen threads; nothing is taken from an earlier build. The
 run started at 16:42 UTC with ``make place``, and ``make signoff`` went on
-from the placement at 16:54 UTC.
+from the placement at 16:54 UTC. Beside it ran, on one to six threads each
+at lower priority: the OpenSTA sessions of sections 5 to 7, the trunk-row
+trial builds of section 7 (from 17:24 UTC) and the detailed routing of
+section 8's trial (19:33 to 21:02 UTC).
 
 It differs from run r16 (``runs/r16_shift_allowance.rst``, commit 9db2c5d) in
 two flow scripts: commit f26dd9f halves a last-level part of the tree whose

@@ -31,7 +31,7 @@ Run r16 (`runs/r16_shift_allowance.rst`), `make THREADS=14 signoff` in a
 fresh clone of commit 9db2c5d, is the latest full run that ended **SIGNOFF
 PASS** (27 checks passed, none failed); its project checks failed only clock
 insertion at SS (367.5 ps in func, 393.7 ps in shift) and the trunk's planned
-M6 width. The table below is from r16.
+M6 width. The table below gives r16 and r17 side by side.
 
 The latest full run is r17 (`runs/r17_trunk_rows.rst`): `make THREADS=14
 signoff` in a fresh clone of commit 83d0d13, r16's flow with the tree's
@@ -54,7 +54,7 @@ The commits after 83d0d13, none yet through a full run:
   width, so it gains no insertion there.
 - 75f2c88 routed the last two tree levels on M6 and M7; a trial build of it
   with the trunk rows, routed in detail with no violation, read func
-  insertion 353.4 ps at SS (no gain), and the change was taken out again.
+  insertion 353.4 ps at SS (no gain), and 601e26a took the change out.
   That build passes every `check-layout` item, the 0.160 um trunk among them
   (5 M6 segments, 0 narrower; r17 record, section 8).
 - 1c82334: the ECO splits every net within 10% of its slew limit on the
