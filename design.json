@@ -22,6 +22,7 @@
     "rtl/csi_jacobi_cross.v",
     "rtl/csi_rank_post.v",
     "rtl/csi_rank.v",
+    "rtl/csi_trs_held.v",
     "rtl/csi_trs_acc.v",
     "rtl/csi_trs_cordic.v",
     "rtl/csi_trs_mul.v",

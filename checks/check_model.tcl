@@ -125,7 +125,7 @@ proc flat_step {} {
             lappend worst_min [expr {$arrival_min - $rf_slack_min}]
           }
         }
-        # A constant output (apb_pready) has no path in either view
+        # An output with no path in either view
         if {[llength $worst_max] == 0 || [llength $worst_min] == 0} {
           puts $out [format "%-6s %-24s %-5s %10s %10s %10s %10s" output $name $group \
             none none [timed $slack_max] [timed $slack_min]]

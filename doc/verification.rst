@@ -18,6 +18,10 @@ in its first line. The top-level testbench ``tb/pinedale_csi_tb.sv`` is written
 from the specification. It interprets a case's command file, drives the ports,
 checks every record against the expected words, and checks the port protocols
 and the rules of the specification on its own, independently of the case.
+Among them, ``apb_pready`` must be low at every rising edge of ``apb_pclk``
+while either reset is asserted and at the first three edges after both are
+released, high at every other edge, and no transfer may complete while a reset
+is asserted (interface, Section 2.6).
 
 A run is selected with ``+test=NAME``. The runs together take less than 40 s in
 Verilator.
@@ -33,7 +37,9 @@ begins with ``//`` is a comment.
 
 One command per line, 24 hex digits (96 bits): [95:88] opcode, [87:64] A,
 [63:32] B, [31:0] C. Addresses are A[11:0]; A[16] is the expected PSLVERR of an
-APB access.
+APB access, and A[17] starts its setup phase at once instead of after the next
+rising edge of ``apb_pclk``. The APB master waits while ``apb_pready`` is low,
+and a wait of 1,000 cycles fails the run.
 
 ====== =============== ==========================================================
 Opcode Name            Action
@@ -50,7 +56,9 @@ Opcode Name            Action
                        2 random with one-in-B high
 0x08   RESET           A = 1 ``rst_n``, 2 ``apb_presetn``, 3 both; hold it low
                        for C picoseconds, then release; B[0] = 1 to release at a
-                       random phase of every clock
+                       random phase of every clock, B[1] = 1 to assert it 1 ns
+                       after a falling edge of ``apb_pclk`` for whole periods,
+                       B[2] = 1 to go on to the next command while it is low
 0x09   WAIT_APB        wait C cycles of ``apb_pclk``
 0x0A   POLL            read A[11:0] until (PRDATA & B) == C; time-out after
                        10,000 reads fails the run
@@ -121,21 +129,28 @@ Run          Content                                                         Fin
 ============ =============================================================== ==============
 workload     full 273-RB occasion (ROW 5, CDM4), eight candidates, a TRS     throughput
              occasion; prints the figures
-patterns     every row, CDM type, density and port count; rank records       DR-5
+patterns     every row, CDM type, density and port count; rank records;      DR-5
+             ROW 4 scores on noise and estimates at K0 7 and 8
 detect       present 1-port against absent 4-port candidates at 0 dB;        DR-1, DR-2,
              candidates that differ only in scrambling ID; CDM4 detector;    DR-3, RC-2,
-             a candidate every 10 slots; A in slot 0 and B in slot 5         RC-3
+             a candidate every 10 slots; A in slot 0 and B in slot 5;        RC-3
+             HOLD_SLOTS committed below the active candidate's miss count
 backpressure res_tready low over slot ends; both buffers busy; record drops   DR-4
 slots        only symbol 4 of slot 0 each frame; idle end; short and long    DR-8, RC-4
              symbols; core reset in mid-symbol; counters at CORE_READY
-             after a restart with a slow core clock (Section 3.1)
-config       commits, refused writes, PLL divider rules                      DR-9
+             after a restart with a slow core clock (Section 3.1); TRS
+             occasions 0 and 100 cycles apart
+config       commits, refused writes, PLL divider rules; a slot that starts  DR-9
+             in the cycle after the last beat of a slot that followed
+             another candidate
 reset_core   PLL disable and re-enable in mid-traffic; reset in every word   DR-6, DR-7
              of a record
 reset_apb    APB reset alone in mid-traffic and in each cycle of a
-             configuration transfer
+             configuration transfer; a write in the first APB cycle after
+             the release and one started during the reset
 reset_chip   rst_n at its minimum length, alone and with apb_presetn, from
-             a random start, with an access in the first cycle after each
+             a random start, with an access in the first cycle after each;
+             the same two writes around rst_n
 random       random traffic from a named seed
 ============ =============================================================== ==============
 

@@ -83,7 +83,7 @@ LEGAL = {
     (1, 0): (1, (3,), 3, 13),
     (2, 0): (1, (0, 1, 2), 11, 13),
     (3, 1): (2, (0, 1, 2), 10, 13),
-    (4, 1): (4, (0,), 7, 13),
+    (4, 1): (4, (0,), 8, 13),
     (5, 1): (4, (0,), 10, 12),
     (5, 2): (4, (0,), 10, 12),
 }
@@ -93,7 +93,7 @@ RE_OFFSETS = {
     1: ((0, 0), (4, 0), (8, 0)),
     2: ((0, 0),),
     3: ((0, 0), (1, 0)),
-    4: ((0, 0), (1, 0), (3, 0), (4, 0)),
+    4: ((0, 0), (1, 0), (2, 0), (3, 0)),
     5: ((0, 0), (1, 0), (0, 1), (1, 1)),
 }
 
@@ -544,6 +544,7 @@ class OpenSlot:
     counts: list = field(default_factory=lambda: [0] * 8)
     trs: dict = field(default_factory=dict)
     dropped_other: bool = False
+    either: tuple = ()        # candidates the despreader may follow instead
 
 
 class Core:
@@ -677,6 +678,8 @@ class Core:
         self.previous_symbol = symbol.symbol
         slot = self.slot
         config = slot.config
+        if any(symbol.symbol in config.candidates[c].symbols for c in slot.either):
+            raise Ambiguous('slot %d starts too soon after the active candidate changed' % slot.number)
         good = symbol.beats == 12 * config.nrb
 
         # occasion start
@@ -708,10 +711,6 @@ class Core:
                 raise Ambiguous('dropped symbol outside the pattern of a claimed occasion')
 
     def start_slot(self, symbol, start_time):
-        if self.last_end is not None and self.last_end_changed:
-            if start_time - self.last_end < ACTIVE_MARGIN:
-                raise Ambiguous('slot %d starts too soon after the active candidate changed'
-                                % symbol.slot)
         config = self.config
         slot = OpenSlot(symbol.slot, config, start_time)
         if config.auto:
@@ -722,6 +721,11 @@ class Core:
             if not config.auto:
                 raise Ambiguous('pinned candidate is not valid')
             slot.candidate = None
+
+        # A slot that starts soon after a change may follow the old or the new
+        # candidate, which matters only once it holds a symbol of either.
+        if self.last_end is not None and self.last_end_changed and start_time - self.last_end < ACTIVE_MARGIN:
+            slot.either = tuple(c for c in (self.replaced, slot.candidate) if c is not None)
         self.slot = slot
 
     def claim(self, slot, now):
@@ -820,6 +824,7 @@ class Core:
             active, valid, pinned = config.pinned, True, 1
         self.last_end = now
         self.last_end_changed = before != (self.active, self.active_valid) if config.auto else False
+        self.replaced = before[0] if before[1] else None
 
         # occasion
         if slot.occasion == 'claimed':

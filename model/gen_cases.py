@@ -45,6 +45,16 @@ RESET_CHIP = 1
 RESET_APB = 2
 RESET_BOTH = 3
 
+# RESET takes the resets in A, flags in B and the length in ps in C.
+# B[0] delays each release by up to 10 ns.
+RESET_PLACED = 2            # whole apb_pclk periods, released 1 ns after a falling edge
+RESET_NO_WAIT = 4           # the next command starts while the reset is asserted
+
+# APB_WRITE and APB_READ carry the address in A[11:0] and the expected
+# PSLVERR in A[16].
+APB_AT_ONCE = 1 << 17       # setup phase from the command's start to the next rising edge
+APB_PERIOD_PS = 10000
+
 A = m.ADDR
 PLL_DEFAULT = m.RESET_VALUES['PLL_CONTROL']
 PLL_ON = PLL_DEFAULT | 1
@@ -151,6 +161,7 @@ def place(y, occupied, candidate, nrb, crb_start, slot, number, time_index, sign
 
 
 def build_symbol(rng, air, slot, number, time_index, idle=0, beat_idle=0, beats=None):
+    intent(0 <= slot <= 79 and 0 <= number <= 13, 'slot %d symbol %d outside the numbering of re_tuser' % (slot, number))
     size = 12 * air.nrb
     if air.exact:
         y = (rng.integers(-1500, 1500, (size, 4)) + 1j * rng.integers(-1500, 1500, (size, 4))).astype(complex)
@@ -608,10 +619,70 @@ def run_patterns():
             intent(all(r[3][1] >> 32 == 0xFFFFFFFF for r in records['rank']), 'saturated condition')
         case.check('pattern %d' % index)
 
+    row4_subcarriers(case, base)
     case.read_core(A['COUNTS_0'])
     case.read(A['COUNTS_1'])
     case.finish()
     return case
+
+
+def row4_raised_res(candidate, nrb, crb_start, symbol):
+    """Descrambled REs of ROW 4 with indices 2 and 3 one subcarrier higher."""
+    _, _, d_i, d_q = m.candidate_res(candidate, nrb, crb_start, symbol.slot, symbol.symbol, symbol.data)
+    raised = m.replace(candidate, k0=candidate.k0 + 1)
+    _, _, up_i, up_q = m.candidate_res(raised, nrb, crb_start, symbol.slot, symbol.symbol, symbol.data)
+    d_i[:, 2:] = up_i[:, 2:]
+    d_q[:, 2:] = up_q[:, 2:]
+    return d_i, d_q
+
+
+def row4_subcarriers(case, base):
+    """ROW 4 REs on subcarriers k0 to k0 + 3, with K0 up to 8."""
+    rng = case.rng
+    nrb = int(rng.integers(1, 9))
+    crb_start = int(rng.integers(0, 275))
+    k0s = sorted(int(k0) for k0 in rng.choice(8, 4, replace=False))
+    table = [m.Candidate(1, 4, 1, 0, k0, int(rng.integers(14)), int(rng.integers(1024))) for k0 in k0s]
+
+    # Nothing passes, so the scores alone are checked
+    case.note('row 4 scores on noise, NRB %d, K0 %s' % (nrb, ' '.join(str(k0) for k0 in k0s)))
+    config = m.replace(base, auto=1, nrb=nrb, crb_start=crb_start, score_threshold=0xFFFFFFFF,
+                       candidates=candidates_table(*table))
+    case.configure(config)
+    air = Air(nrb, crb_start, exact=True)
+    symbols = case.slot_symbols(air, 40, range(14), first_idle=config.slot_idle + 600)
+    case.send(symbols)
+    header, *words = [word for _, word in case.pending()['det'][0]]
+    intent(pass_mask_of(header) == 0, 'no candidate passes')
+    for c, candidate in enumerate(table):
+        d_i, d_q = row4_raised_res(candidate, nrb, crb_start, symbols[candidate.l0])
+        raised = m.score_of(*m.detector_units(candidate, 0, d_i, d_q))
+        score = (words[c // 2] >> (32 * (c % 2))) & 0xFFFFFFFF
+        intent(score != raised, 'candidate %d score changes with REs 2 and 3 one subcarrier higher' % c)
+    case.check('row 4 scores')
+
+    # Ports 2 and 3 come from subcarriers k0 + 2 and k0 + 3 only
+    for step, k0 in enumerate((k0s[-1], 8)):
+        candidate = m.replace(table[-1], k0=k0)
+        case.note('row 4 estimates, K0 %d' % k0)
+        config = m.replace(config, auto=0, pinned=3, score_threshold=base.score_threshold,
+                           candidates=candidates_table(*table[:3], candidate))
+        case.configure(config)
+        air = Air(nrb, crb_start, exact=True)
+        air.signals = [Signal(candidate, gains=exact_gains(rng, nrb, 4))]
+        symbols = case.slot_symbols(air, 41 + step, (candidate.l0,), first_idle=config.slot_idle + 600)
+        case.send(symbols)
+        records = case.pending()['rank']
+        intent(len(records) == nrb, 'K0 %d handed to the rank engine' % k0)
+        if k0 < 8:
+            d_i, d_q = row4_raised_res(candidate, nrb, crb_start, symbols[0])
+            h_i, h_q = m.port_estimates(candidate, d_i, d_q)
+            for rb, record in enumerate(records):
+                lambda_1 = (record[1][1] >> 32) << ((record[3][1] >> 8) & 63)
+                raised = m.eigenvalues(h_i[rb], h_q[rb])[0]
+                intent(abs(raised - lambda_1) > 0.01 * lambda_1,
+                       'RB %d lambda_1 changes with REs 2 and 3 one subcarrier higher' % rb)
+        case.check('row 4 estimates, K0 %d' % k0)
 
 
 # ------------------------------------------------------------------
@@ -717,11 +788,47 @@ def run_detect():
     slots = [(r[0][1] >> 36) & 7 for r in case.pending()['rank']]
     intent(slots.count(0) == 2 * nrb and slots.count(1) >= nrb, 'A holds, then B takes over after expiry')
     case.check('alternating candidates')
+
+    hold_below_misses(case, config)
     case.read_core(A['STATUS'])
     case.read(A['COUNTS_0'])
     case.read(A['COUNTS_1'])
     case.finish()
     return case
+
+
+def hold_below_misses(case, config):
+    """HOLD_SLOTS committed below the active candidate's miss count expires it at the next slot end."""
+    rng = case.rng
+    nrb = config.nrb
+    cand_a = m.Candidate(1, 2, 0, 0, 1, 3, 410)
+    cand_b = m.Candidate(1, 2, 0, 0, 7, 5, 411)
+    config = m.replace(config, candidates=candidates_table(m.Candidate(1, 3, 1, 0, 4, 8, 412), cand_a, cand_b))
+    strong = Signal(cand_a, Channel(rng, 1), level=1.4)
+    weak = Signal(cand_b, Channel(rng, 1), level=0.9)
+    slot = 50
+    for start_hold, hold in ((0, 2), (40, 3)):
+        case.note('A active, four misses at HOLD_SLOTS %d, then HOLD_SLOTS %d' % (start_hold, hold))
+        config = m.replace(config, hold_slots=start_hold)
+        restart_with(case, config)
+        for present in [strong] + [weak] * 4:
+            air = Air(nrb, config.crb_start, noise=noise_for(20), data=0.5)
+            air.signals = [present]
+            case.send(case.slot_symbols(air, slot, (3, 5, 8), first_idle=config.slot_idle + 600))
+            slot += 1
+            header = last_detector(case)
+            intent(pass_mask_of(header) == 1 << (1 + (present is weak)), 'only the sent candidate passes')
+            intent(active_of(header) == (1, 1), 'A held while it misses')
+        intent(case.core.misses == 4 and hold < 4, 'new HOLD_SLOTS below four misses in a row')
+
+        case.write(A['HOLD_SLOTS'], hold)
+        case.commit()
+        air = Air(nrb, config.crb_start, noise=noise_for(20), data=0.5)
+        air.signals = [weak]
+        case.send(case.slot_symbols(air, slot, (3, 5, 8), first_idle=config.slot_idle + 600))
+        slot += 1
+        intent(active_of(last_detector(case)) == (2, 1), 'B active at the first slot end after the commit')
+        case.check('HOLD_SLOTS %d after four misses' % hold)
 
 
 # ------------------------------------------------------------------
@@ -905,6 +1012,34 @@ def run_slots():
     case.restart_checks()
     case.read_core(A['COUNTS_0'])
     case.read(A['COUNTS_1'])
+
+    # The second occasion starts while the record of the first is still
+    # being built: 0 or 100 cycles after the last beat of slot SLOT + 1, or
+    # at that slot's end itself when it has no symbol 13.
+    trs_slot = 50
+    config = m.Config(auto=0, pinned=0, nrb=nrb, slot_idle=0, score_threshold=int(4 * AMPLITUDE ** 2),
+                      trs_enable=1, trs_k0=1, trs_l0=2, trs_slot=trs_slot, trs_nid=505, candidates=table)
+    case.configure(config)
+    air = Air(nrb, 0, noise=noise_for(20))
+    air.trs = (1, 2, 505, trs_slot, Signal(None, Channel(rng, 1, taps=2)))
+    numbers = (2, 6, 13)
+    for spacing, closed in ((0, True), (100, True), (20, False)):
+        if closed:
+            label = 'TRS occasions %d cycles apart' % spacing
+        else:
+            label = 'TRS occasions, slot SLOT + 1 ended by the next first beat'
+        case.note(label)
+        symbols = case.slot_symbols(air, trs_slot, numbers, first_idle=900)
+        symbols += case.slot_symbols(air, trs_slot + 1, numbers if closed else numbers[:2], first_idle=20)
+        second = len(symbols)
+        symbols += case.slot_symbols(air, trs_slot, numbers, first_idle=spacing)
+        symbols += case.slot_symbols(air, trs_slot + 1, numbers, first_idle=20)
+        intent(int(symbols[second].idle[0]) < 300 and (symbols[second - 1].symbol == 13) == closed,
+               'second occasion starts right after the first one ends')
+        case.send(symbols)
+        records = case.pending()
+        intent(len(records['trs']) == 2 and len(records['det']) == 4, 'two TRS records')
+        case.check(label)
     case.finish()
     return case
 
@@ -925,7 +1060,7 @@ ILLEGAL_CANDIDATES = [
     m.Candidate(1, 3, 0, 0, 0, 0, 1),      # row 3 needs FD-CDM2
     m.Candidate(1, 3, 1, 0, 11, 0, 1),     # row 3 K0 over 10
     m.Candidate(1, 4, 1, 1, 0, 0, 1),      # row 4 density 0.5
-    m.Candidate(1, 4, 1, 0, 8, 0, 1),      # row 4 K0 over 7
+    m.Candidate(1, 4, 1, 0, 9, 0, 1),      # row 4 K0 over 8
     m.Candidate(1, 4, 2, 0, 0, 0, 1),      # row 4 with CDM4
     m.Candidate(1, 5, 0, 0, 0, 0, 1),      # row 5 without CDM
     m.Candidate(1, 5, 3, 0, 0, 0, 1),      # CDM 3
@@ -933,6 +1068,16 @@ ILLEGAL_CANDIDATES = [
     m.Candidate(1, 5, 2, 0, 11, 0, 1),     # row 5 K0 over 10
     m.Candidate(1, 5, 1, 0, 0, 13, 1),     # row 5 L0 over 12
 ]
+
+
+def commit_in_slot(case, writes):
+    """Commit requested while a slot is open, which stays open until the copy is done."""
+    for name, value in writes:
+        case.write(A[name], value)
+    case.write(A['COMMIT'], 1)
+    case.core.commit_pending(m.Config.from_registers(case.chip.registers))
+    case.wait_core(COMMIT_CYCLES + 1000)
+    case.read(A['COMMIT'])
 
 
 def run_config():
@@ -1042,6 +1187,93 @@ def run_config():
     records = case.pending()
     intent(len(records['det']) == 2 and pass_mask_of(records['det'][1][0][1]) & 2, 'configuration B applied')
     case.check('commit at slot end')
+
+    # ROW 1 with K0 3 puts the occasion's last RE on the last beat of symbol
+    # 13, so the next slot's first beat follows the last RB at once.
+    case.note('commit changes PINNED in an open slot, next slot at once')
+    narrow = 4
+    comb = m.Candidate(1, 1, 0, 3, 3, 13, 71)
+    group = m.Candidate(1, 5, 1, 0, 2, 9, 72)
+    table = candidates_table(m.Candidate(), comb, *[m.Candidate()] * 4, group)
+    config_c = m.Config(auto=0, pinned=1, nrb=narrow, crb_start=11, slot_idle=0,
+                        score_threshold=int(4 * AMPLITUDE ** 2), candidates=table)
+    case.configure(config_c)
+    intent(comb.l0 == 13 and comb.k0 + m.RE_OFFSETS[1][-1][0] == 11, 'last RE on the last beat')
+    air = Air(narrow, 11, noise=noise_for(25))
+    air.signals = [Signal(comb, Channel(rng, 1))]
+    numbers = (0, 4, 5, 9, 10, 12)
+    case.send(case.slot_symbols(air, 30, numbers, first_idle=600))
+    commit_in_slot(case, [('CONTROL', 6 << 4)])
+    air_c = Air(narrow, 11, noise=noise_for(25))
+    air_c.signals = [Signal(group, Channel(rng, 4))]
+    symbols = case.slot_symbols(air, 30, (13,), first_idle=20)
+    symbols += case.slot_symbols(air_c, 31, numbers + (13,), first_idle=0)
+    case.send(symbols)
+    case.poll(A['COMMIT'], 1, 0)
+    case.chip.commit_done()
+    records = case.pending()
+    candidates = [(r[0][1] >> 36) & 7 for r in records['rank']]
+    intent(candidates == [1] * narrow + [6] * narrow, 'occasions of candidates 1 and 6 in turn')
+    case.check('PINNED changed at the slot end')
+
+    # In automatic mode the active candidate keeps its index while commits
+    # rewrite its pattern, so that each next slot follows another row.
+    case.note('active candidate rewritten in open slots, next slot at once')
+    nrb = 6
+    chain = (comb, m.Candidate(1, 2, 0, 0, 11, 13, 83), m.Candidate(1, 5, 2, 0, 4, 7, 84))
+    intent(all(c.l0 == 13 and c.k0 + m.RE_OFFSETS[c.row][-1][0] == 11 for c in chain[:2]),
+           'each rewritten occasion ends on the last beat')
+    config_d = m.Config(nrb=nrb, crb_start=2, slot_idle=0, score_threshold=int(4 * AMPLITUDE ** 2),
+                        candidates=candidates_table(m.Candidate(), comb))
+    restart_with(case, config_d)
+    airs = []
+    for candidate, level in zip(chain, (1.0, 1.5, 1.0)):
+        air = Air(nrb, 2, noise=noise_for(25))
+        air.signals = [Signal(candidate, Channel(rng, candidate.ports), level=level)]
+        airs.append(air)
+    case.send(case.slot_symbols(airs[0], 60, (0, 13), first_idle=600))
+    intent(active_of(last_detector(case)) == (1, 1), 'candidate 1 active')
+    case.send(case.slot_symbols(airs[0], 61, (0,), first_idle=600))
+    for step in (1, 2):
+        commit_in_slot(case, [('CANDIDATE_1', chain[step].encode())])
+        symbols = case.slot_symbols(airs[step - 1], 60 + step, (13,), first_idle=20)
+        numbers = (0,) if step == 1 else (0,) + chain[2].symbols + (13,)
+        symbols += case.slot_symbols(airs[step], 61 + step, numbers, first_idle=0)
+        case.send(symbols)
+        case.poll(A['COMMIT'], 1, 0)
+        case.chip.commit_done()
+    records = case.pending()
+    slots = [(r[0][1] >> 52) & 0x7F for r in records['rank']]
+    intent(slots == [61] * nrb + [62] * nrb + [63] * nrb, 'occasions of rows 1, 2 and 5 in turn')
+    case.check('active candidate rewritten at the slot ends')
+
+    # The next slot starts within 64 cycles of the change, so its despreader
+    # may follow either candidate. It holds no symbol of either pattern and
+    # gives the same records both ways.
+    case.note('active candidate changed by the detector, next slot at once')
+    dense = m.Candidate(1, 2, 0, 0, 6, 5, 82)
+    config_e = m.Config(nrb=nrb, crb_start=2, slot_idle=300, score_threshold=int(4 * AMPLITUDE ** 2),
+                        candidates=candidates_table(m.Candidate(), comb, dense))
+    restart_with(case, config_e)
+    gap = config_e.slot_idle + 600
+    channel = Channel(rng, 1)
+    air = Air(nrb, 2, noise=noise_for(25))
+    air.signals = [Signal(comb, channel, level=0.7)]
+    case.send(case.slot_symbols(air, 40, (0, 13), first_idle=gap))
+    intent(active_of(last_detector(case)) == (1, 1), 'candidate 1 active')
+    both = Air(nrb, 2, noise=noise_for(25))
+    both.signals = [Signal(comb, channel, level=0.7), Signal(dense, Channel(rng, 1), level=2.5)]
+    symbols = case.slot_symbols(both, 41, (0, 5, 13), first_idle=gap)
+    quiet = (1, 3)
+    intent(not set(quiet) & set(comb.symbols + dense.symbols), 'next slot holds neither pattern')
+    symbols += case.slot_symbols(Air(nrb, 2, noise=noise_for(25)), 42, quiet, first_idle=0)
+    case.send(symbols)
+    records = case.pending()
+    header = records['det'][1][0][1]
+    intent(pass_mask_of(header) == 6 and active_of(header) == (2, 1), 'candidate 2 made active')
+    intent(len(records['rank']) == nrb and rank_slots(records) == [41], 'occasion of candidate 1')
+    case.check('active candidate changed by the detector')
+
     case.read_core(A['STATUS'])
     case.read(A['COUNTS_0'])
     case.read(A['COUNTS_1'])
@@ -1172,6 +1404,38 @@ def run_reset_core():
     return case
 
 
+def reset_model(case, which):
+    if which & RESET_CHIP:
+        case.chip.chip_reset()
+    else:
+        case.chip.apb_reset()
+
+
+def write_at_release(case, which, length_ps, name, value):
+    """Reset placed so that a write's setup phase ends at the first rising
+    edge of apb_pclk after the release and its access phase at the next."""
+    minimum_ps = 100000 if which & RESET_CHIP else 2 * APB_PERIOD_PS
+    intent(length_ps >= minimum_ps and length_ps % APB_PERIOD_PS == 0, 'placed reset of its minimum length')
+    intent(value != m.RESET_VALUES[name], 'a lost write shows as the reset value')
+    case.command(RESET, which, RESET_PLACED, length_ps)
+    case.cycles += length_ps // 1250
+    reset_model(case, which)
+    intent(case.chip.write(A[name], value) == 0, 'write accepted once served')
+    case.command(APB_WRITE, A[name] | APB_AT_ONCE, 0, value)
+    case.cycles += APB_CORE_CYCLES
+
+
+# The setup phase ends at the second rising edge of apb_pclk after the reset
+# falls, so a reset of four periods holds at least one access cycle.
+def write_during_reset(case, which, length_ps, name, value):
+    intent(length_ps >= 4 * APB_PERIOD_PS, 'access phase while the reset is asserted')
+    intent(value != m.RESET_VALUES[name], 'a lost write shows as the reset value')
+    case.command(RESET, which, RESET_NO_WAIT, length_ps)
+    case.cycles += length_ps // 1250
+    reset_model(case, which)
+    intent(case.write(A[name], value) == 0, 'write accepted once served')
+
+
 def run_reset_apb():
     case = Case('reset_apb', 'reset-apb-2026', 'APB reset in mid-traffic and in each cycle of a configuration transfer.')
     rng = case.rng
@@ -1235,6 +1499,14 @@ def run_reset_apb():
         case.check('transfer cut at APB cycle %d' % offset)
     case.read_core(A['COUNTS_0'])
     case.read(A['COUNTS_1'])
+
+    case.note('write in the first APB cycle after an APB reset')
+    write_at_release(case, RESET_APB, 20000, 'CONTROL', 0x31)
+    case.read(A['CONTROL'])
+
+    case.note('write started during an APB reset')
+    write_during_reset(case, RESET_APB, 50000, 'CONTROL', 0x21)
+    case.read(A['CONTROL'])
     case.finish()
     return case
 
@@ -1255,6 +1527,14 @@ def run_reset_chip():
     case.chip_reset(RESET_CHIP)
     case.read(A['ID'])
     case.read_reset_values(core_in_reset=True)
+
+    case.note('write in the first APB cycle after rst_n')
+    write_at_release(case, RESET_CHIP, 100000, 'CONTROL', 0x51)
+    case.read(A['CONTROL'])
+
+    case.note('write started during rst_n')
+    write_during_reset(case, RESET_CHIP, 100000, 'CONTROL', 0x41)
+    case.read(A['CONTROL'])
     case.start(config)
     case.send(case.slot_symbols(air, 0, (8, 9), first_idle=gap))
     case.send(case.slot_symbols(air, 1, (8, 9), first_idle=gap))

@@ -298,6 +298,21 @@ def test_candidate_legality():
     assert m.Candidate(1, 1, 0, 3, 3, 13, 0).legal()
 
 
+def test_row4_pattern():
+    for row in m.RE_OFFSETS:
+        assert m.RE_OFFSETS[row] == standard_offsets(row), row
+
+    # k0 of row 4 comes from a 3-bit bitmap as 0, 4 or 8
+    for k0 in (0, 4, 8):
+        assert m.Candidate(1, 4, 1, 0, k0, 13, 0).legal()
+    assert not m.Candidate(1, 4, 1, 0, 9, 0, 0).legal()
+
+    candidate = m.Candidate(1, 4, 1, 0, 8, 5, 0)
+    rbs = np.arange(3)
+    for index, offset in enumerate((8, 9, 10, 11)):
+        assert list(m.re_subcarriers(candidate, rbs, index)) == list(12 * rbs + offset)
+
+
 def make_core(config):
     core = m.Core()
     core.apply(config)
@@ -401,6 +416,39 @@ def test_active_expiry():
     assert send(3, strong, big) == (1, 0)           # stronger takes over again
 
 
+def test_hold_lowered_below_misses():
+    nrb = 8
+    strong = m.Candidate(1, 2, 0, 0, 0, 2, 5)
+    weak = m.Candidate(1, 2, 0, 0, 6, 2, 6)
+    config = m.Config(nrb=nrb, score_threshold=1000000, slot_idle=300, hold_slots=0,
+                      candidates=(strong, weak) + (m.Candidate(),) * 6)
+    core = make_core(config)
+    flush(core)
+    big = [[(2000, 0)] + [(0, 0)] * 3 for _ in range(4)]
+    small = [[(600, 0)] + [(0, 0)] * 3 for _ in range(4)]
+
+    def send(slot, candidate, gain):
+        data = qpsk_symbol(slot, 2, nrb, candidate, 0, gain, seed=slot)
+        core.feed(symbol(slot, 2, data, idle=5000, segment_start=True))
+        core.finish_stream()
+        core.drain()
+        header = core.records['det'][-1][0][1]
+        return (header >> 32) & 0xFF, (header >> 28) & 7
+
+    assert send(0, strong, big) == (1, 0)
+    for slot in range(1, 5):
+        assert send(slot, weak, small) == (2, 0)    # HOLD_SLOTS 0 never expires
+    core.apply(m.replace(config, hold_slots=2))
+    assert send(5, weak, small) == (2, 1)           # five misses, at least two
+
+    assert send(6, strong, big) == (1, 0)
+    core.apply(m.replace(config, hold_slots=40))
+    for slot in range(7, 11):
+        assert send(slot, weak, small) == (2, 0)
+    core.apply(m.replace(config, hold_slots=3))
+    assert send(11, weak, small) == (2, 1)
+
+
 def test_row5_incomplete_and_pinned_record():
     nrb = 8
     candidate = m.Candidate(1, 5, 2, 0, 2, 6, 300)
@@ -477,12 +525,20 @@ def test_discard_after_reset():
     assert len(core.records['det']) == 1 and core.counts[0] == 1
 
 
+def standard_offsets(row):
+    """REs by index from the CDM groups and k' of TS 38.211 Table 7.4.1.5.3-1."""
+    groups = {1: ((0, 0), (4, 0), (8, 0)), 2: ((0, 0),), 3: ((0, 0),), 4: ((0, 0), (2, 0)),
+              5: ((0, 0), (0, 1))}
+    k_primes = {1: (0,), 2: (0,), 3: (0, 1), 4: (0, 1), 5: (0, 1)}
+    return tuple((k + k_prime, l) for k, l in groups[row] for k_prime in k_primes[row])
+
+
 def slow_score(candidate, nrb, crb_start, slot, data_by_symbol):
     """Detector sum and unit count by plain loops over REs."""
     rho = {0: 1.0, 1: 0.5, 2: 0.5, 3: 3.0}[candidate.density]
     alpha = {1: 3, 2: rho, 3: 2 * rho, 4: 2, 5: 2}[candidate.row]
     scale = {n: round(65536 / n) for n in range(1, 13)}
-    offsets = m.RE_OFFSETS[candidate.row]
+    offsets = standard_offsets(candidate.row)
     units_by_row = {1: [[0, 1, 2]], 2: [[0]], 3: [[0, 1]], 4: [[0, 1], [2, 3]], 5: [[0, 1], [2, 3]]}
     total = 0
     count = 0
@@ -520,6 +576,7 @@ def test_detector_against_plain_loops():
     rng = np.random.default_rng(11)
     cases = [m.Candidate(1, 1, 0, 3, 3, 2, 1000), m.Candidate(1, 2, 0, 1, 7, 9, 5),
              m.Candidate(1, 3, 1, 2, 10, 4, 77), m.Candidate(1, 4, 1, 0, 7, 0, 1023),
+             m.Candidate(1, 4, 1, 0, 8, 13, 640),
              m.Candidate(1, 5, 1, 0, 10, 12, 300), m.Candidate(1, 5, 2, 0, 0, 3, 2)]
     for nrb, crb_start, slot in ((7, 0, 0), (10, 271, 79), (5, 4, 33)):
         for candidate in cases:

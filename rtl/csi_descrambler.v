@@ -616,9 +616,9 @@ module csi_descrambler (
           pair  = {1'b0, offset[0]};
         end
         3'd4: begin
-          in_rb = on_symbol & ((offset[3:1] == 3'd0) | (offset == 4'd3) | (offset == 4'd4));
-          i     = {offset[2] | offset[1], offset[0] ^ offset[1] ^ offset[2]};
-          pair  = {1'b0, offset[0] ^ offset[1] ^ offset[2]};
+          in_rb = on_symbol & (offset[3:2] == 2'd0);
+          i     = offset[1:0];
+          pair  = {1'b0, offset[0]};
         end
         default: begin
           in_rb = (on_symbol | on_second) & (offset[3:1] == 3'd0);

@@ -114,7 +114,6 @@ module csi_despreader (
   reg       slot_active;
   reg [2:0] slot_cand;
   reg [2:0] slot_row;
-  reg [3:0] slot_row1;
   reg       slot_cdm4;
   reg [1:0] slot_density;
   reg [3:0] slot_l0;
@@ -142,15 +141,6 @@ module csi_despreader (
     slot_crb_odd <= cfg_crb_start[0];
     slot_number  <= ds_slot;
   end
-
-  // ROW 1 selects the thirds in every lane, so each lane has a copy
-  generate
-    for (ga = 0; ga < 4; ga = ga + 1) begin : g_row1
-      (* keep *)
-      always @(posedge slot_clk)
-        slot_row1[ga] <= (cfg_cand_row[3*act_cand +: 3] == 3'd1);
-    end
-  endgenerate
 
   wire row5  = (slot_row == 3'd5);
   wire wide  = (slot_row == 3'd4) | row5;
@@ -401,6 +391,22 @@ module csi_despreader (
   always @(posedge high_clk)
     sums_high <= sums_next;
 
+  // The first REs of a slot that starts at once can reach ports 2 and 3
+  // before the merge of the previous slot's last ROW 5 RB, so the merge
+  // takes these sums from its own copy.
+  reg  [319:0] merge_high;
+  wire         merge_high_clk;
+
+  csi_clock_gate u_gate_merge_high (
+    .clk         (clk),
+    .enable      (rb_done & on_second),
+    .test_enable (scan_en),
+    .gated_clk   (merge_high_clk)
+  );
+
+  always @(posedge merge_high_clk)
+    merge_high <= sums_next;
+
   // ----------------------------------------------------------------
   // Words and channel-store access
   // ----------------------------------------------------------------
@@ -412,30 +418,42 @@ module csi_despreader (
   // read at the earliest. The next RE into ports 2 and 3 comes no
   // earlier than that.
   reg       done_q;
-  reg       done_merge;
   reg [8:0] done_rb;
-  reg       done_buffer;
+  reg [2:0] done_row;
+  reg [3:0] done_row1;
+
+  wire first_done = rb_done & ~on_second;
 
   always @(posedge clk)
     if (!rst_q)
       done_q <= 1'b0;
     else
-      done_q <= rb_done & ~on_second;
+      done_q <= first_done;
 
   wire done_clk;
 
   csi_clock_gate u_gate_done (
     .clk         (clk),
-    .enable      (rb_done),
+    .enable      (first_done),
     .test_enable (scan_en),
     .gated_clk   (done_clk)
   );
 
+  // The next slot's first beat can reload the slot registers before
+  // the word stage runs, so the RB carries its own row.
   always @(posedge done_clk) begin
-    done_rb     <= in_rb;
-    done_buffer <= buffer;
-    done_merge  <= slot_cdm4;
+    done_rb  <= in_rb;
+    done_row <= slot_row;
   end
+
+  // ROW 1 selects the thirds in every lane, so each lane has a copy
+  generate
+    for (ga = 0; ga < 4; ga = ga + 1) begin : g_row1
+      (* keep *)
+      always @(posedge done_clk)
+        done_row1[ga] <= (slot_row == 3'd1);
+    end
+  endgenerate
 
   // read-back of the partial word
   wire read = take & on_second & (i == 2'd2) & live;
@@ -448,6 +466,7 @@ module csi_despreader (
   reg [15:0] cdm4_part;
   reg [8:0]  read_rb;
   reg        read_buffer;
+  reg        read_cdm4;
 
   // The merge selects drive every lane, so they come straight from
   // flops, a kept copy per antenna lane and part.
@@ -455,7 +474,6 @@ module csi_despreader (
   wire cdm4            = cdm4_part[0];
   wire back_ready_next = (back_ready & ~merge & ~read) | read_wait[2];
   wire merge_wait_next = (merge_wait & ~merge) | (rb_done & on_second & live);
-  wire merge_cdm4_next = rb_done ? slot_cdm4 : done_merge;
 
   always @(posedge clk)
     if (!rst_q) begin
@@ -480,7 +498,7 @@ module csi_despreader (
             cdm4_part[4*ga+gp]  <= 1'b0;
           end else begin
             merge_part[4*ga+gp] <= back_ready_next & merge_wait_next;
-            cdm4_part[4*ga+gp]  <= back_ready_next & merge_wait_next & merge_cdm4_next;
+            cdm4_part[4*ga+gp]  <= back_ready_next & merge_wait_next & read_cdm4;
           end
       end
     end
@@ -495,9 +513,12 @@ module csi_despreader (
     .gated_clk   (read_clk)
   );
 
+  // The merge takes its RB, buffer and CDM from the read, which the
+  // next slot cannot repeat before the merge.
   always @(posedge read_clk) begin
     read_rb     <= in_rb;
     read_buffer <= buffer;
+    read_cdm4   <= slot_cdm4;
   end
 
   assign dsp_rd_valid  = read_q;
@@ -521,9 +542,11 @@ module csi_despreader (
       back[20*k +: 20] <= {dsp_rd_data[128*(k/4)+64+32*((k%4)/2)+16*(k%2) +: 4],
                            dsp_rd_data[128*(k/4)+32*((k%4)/2)+16*(k%2) +: 16]};
 
-  wire       partial = ~merge & row5;
-  wire [1:0] shift   = cdm4 ? 2'd2 : (~merge & (slot_row == 3'd2)) ? 2'd0 : 2'd1;
-  wire [3:0] ports   = merge | wide ? 4'b1111 : (slot_row == 3'd3) ? 4'b0011 : 4'b0001;
+  wire       done_row5 = (done_row == 3'd5);
+  wire       done_wide = (done_row == 3'd4) | done_row5;
+  wire       partial   = ~merge & done_row5;
+  wire [1:0] shift     = cdm4 ? 2'd2 : (~merge & (done_row == 3'd2)) ? 2'd0 : 2'd1;
+  wire [3:0] ports     = merge | done_wide ? 4'b1111 : (done_row == 3'd3) ? 4'b0011 : 4'b0001;
 
   // stage 1: port sums of the RB, merged for CDM4
   reg         lane_q;
@@ -538,7 +561,18 @@ module csi_despreader (
   reg [15:0]  lane_third;
   reg [31:0]  lane_ports;
 
-  wire write = (done_q & live) | merge;
+  // The first RB of a slot can finish in the cycle that merges the last
+  // RB of a ROW 5 slot just before it. It then goes one cycle later. The
+  // next RE comes at least four beats after its last, so its sums stand.
+  reg done_late;
+
+  always @(posedge clk)
+    if (!rst_q)
+      done_late <= 1'b0;
+    else
+      done_late <= done_q & live & merge;
+
+  wire write = (done_q & live) | done_late | merge;
 
   always @(posedge clk)
     if (!rst_q)
@@ -565,9 +599,9 @@ module csi_despreader (
         wire        merge_here = merge_part[4*ga+gp];
         wire        cdm4_here  = cdm4_part[4*ga+gp];
         wire [19:0] first_sum  = merge_here ? back[80*ga+20*gp +: 20] : sums_low[80*ga+20*gp +: 20];
-        wire [19:0] other_sum  = sums_high[80*ga+20*gp +: 20];
+        wire [19:0] other_sum  = merge_here ? merge_high[80*ga+20*gp +: 20] : sums_high[80*ga+20*gp +: 20];
         wire [19:0] low_sum    = cdm4_here ? first_sum + other_sum : first_sum;
-        wire        third_here = ~merge_here & slot_row1[ga] & (gp < 2);
+        wire        third_here = ~merge_here & done_row1[ga] & (gp < 2);
         // ROW 1 has port 0 only and never merges
         assign low_next[108*ga+27*gp +: 27] = third_here ? times85(sums_low[80*ga+20*gp +: 20]) : {{7{low_sum[19]}}, low_sum};
         assign high_next[80*ga+20*gp +: 20] = cdm4_here ? first_sum - other_sum : other_sum;
@@ -584,8 +618,8 @@ module csi_despreader (
   endgenerate
 
   always @(posedge lane_clk) begin
-    lane_buffer  <= merge ? done_buffer : buffer;
-    lane_rb      <= done_rb;
+    lane_buffer  <= merge ? read_buffer : buffer;
+    lane_rb      <= merge ? read_rb : done_rb;
     lane_low     <= low_next;
     lane_high    <= high_next;
   end

@@ -1018,8 +1018,10 @@ module csi_detector (
     end
   endgenerate
 
+  // A commit may set HOLD_SLOTS at or below a count already reached, so
+  // the count expires the score once it is at least H, not only at H.
   wire [7:0] miss_next = (miss_q == 8'hFF) ? miss_q : miss_q + 8'd1;
-  wire       expire    = expired_q | ((eval_hold != 8'd0) & (miss_next == eval_hold));
+  wire       expire    = expired_q | ((eval_hold != 8'd0) & (miss_next >= eval_hold));
   wire       replace   = best_any & (~act_valid_q | (~act_pass & expire) | greater);
 
   // Slot sums of the candidates, one per cycle. The compare starts on

@@ -59,8 +59,9 @@ module csi_regs #(
   // ----------------------------------------------------------------
 
   // Each reset takes effect on the edge after its input falls, through
-  // the local register, and ends as soon as the input rises, so that an
-  // access in the first cycle after a reset is served.
+  // the local register, and ends as soon as the input rises. PREADY is
+  // the APB register apb_rst_q, so a transfer waits until the register
+  // file has been out of reset for a whole cycle.
   reg  apb_rst_q;
   reg  chip_rst_q;
   wire apb_reset_n  = apb_rst_n | apb_rst_q;
@@ -101,8 +102,8 @@ module csi_regs #(
   wire hit_ro        = hit_id | hit_cap | hit_core;
   wire mapped        = hit_ro | hit_committed | hit_commit | hit_pll;
 
-  // Accesses are ignored while the APB side is in reset.
-  wire access = apb_psel & apb_penable & apb_reset_n;
+  // access phase completed
+  wire access = apb_psel & apb_penable & apb_pready;
   wire write  = access & apb_pwrite;
 
   // ----------------------------------------------------------------
@@ -131,7 +132,7 @@ module csi_regs #(
   wire row1_legal = (new_row == 3'd1) & (new_cdm == 2'd0) & (new_density == 2'd3) & (new_k0 <= 4'd3) & l0_to_13;
   wire row2_legal = (new_row == 3'd2) & (new_cdm == 2'd0) & half_or_one & (new_k0 <= 4'd11) & l0_to_13;
   wire row3_legal = (new_row == 3'd3) & (new_cdm == 2'd1) & half_or_one & (new_k0 <= 4'd10) & l0_to_13;
-  wire row4_legal = (new_row == 3'd4) & (new_cdm == 2'd1) & (new_density == 2'd0) & (new_k0 <= 4'd7) & l0_to_13;
+  wire row4_legal = (new_row == 3'd4) & (new_cdm == 2'd1) & (new_density == 2'd0) & (new_k0 <= 4'd8) & l0_to_13;
   wire row5_legal = (new_row == 3'd5) & ((new_cdm == 2'd1) | (new_cdm == 2'd2)) & (new_density == 2'd0) & (new_k0 <= 4'd10) & (new_l0 <= 4'd12);
 
   wire candidate_bad = new_valid & ~(row1_legal | row2_legal | row3_legal | row4_legal | row5_legal);
@@ -159,22 +160,23 @@ module csi_regs #(
 
   wire read_refused = ~mapped | (hit_counts & ~core_ready_apb);
 
-  // Response registered in the setup phase
-  // The access is decided on the setup edge, so that PRDATA and PSLVERR
-  // leave from flops and fit the 4.5 ns output budget after a 4.5 ns input
-  // delay. The write itself follows the same registered decision.
-  wire setup = apb_psel & ~apb_penable;
+  // Response registered ahead of the completing cycle
+  // The access is decided on the setup edge and again on each wait edge,
+  // so that PRDATA and PSLVERR leave from flops and fit the 4.5 ns output
+  // budget after a 4.5 ns input delay. The last decision is taken with the
+  // register file out of reset, and the write follows it.
+  wire decide = apb_psel & (~apb_penable | ~apb_pready);
   reg  refused_q;
 
   always @(posedge apb_clk)
-    if (setup)
+    if (decide)
       refused_q <= apb_pwrite ? write_refused : read_refused;
     else
       refused_q <= 1'b0;
 
   wire write_ok = write & ~refused_q;
 
-  assign apb_pready  = 1'b1;
+  assign apb_pready  = apb_rst_q;
   assign apb_pslverr = refused_q;
 
   assign commit_request = write_ok & hit_commit & apb_pwdata[0];
@@ -463,19 +465,19 @@ module csi_regs #(
     | ({32{hit_counts1}}   & counts1 & {32{core_ready_apb}})
     | ({32{hit_cand}}      & {6'd0, cand_q[cand_index]});
 
-  wire        read_setup = setup & ~apb_pwrite & ~read_refused;
+  wire        read_decide = decide & ~apb_pwrite & ~read_refused;
   wire        read_clk;
   reg  [31:0] read_q;
 
   csi_clock_gate u_gate_read (
     .clk         (apb_clk),
-    .enable      (read_setup | (|read_q)),
+    .enable      (read_decide | (|read_q)),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always @(posedge read_clk)
-    read_q <= read_setup ? read_word : 32'd0;
+    read_q <= read_decide ? read_word : 32'd0;
 
   assign apb_prdata = read_q;
 

@@ -124,10 +124,7 @@ module csi_trs (
   wire record_go   = s1_slot_end & (occasion == SECOND) & (&symbol_good);
   wire new_slot    = s1_valid & s1_slot_first;
   wire start_second = new_slot & (after_end == BETWEEN) & (s1_slot == occ_slot + 7'd1);
-  // An occasion that would start while a record is being built is not
-  // measured, because the record still reads the sums.
-  wire start_first  = new_slot & ~start_second & cfg_trs_enable & (s1_slot == cfg_trs_slot)
-                    & ~record_busy & ~record_go;
+  wire start_first  = new_slot & ~start_second & cfg_trs_enable & (s1_slot == cfg_trs_slot);
 
   wire [1:0] occasion_next = start_second ? SECOND
                            : start_first  ? FIRST
@@ -456,27 +453,33 @@ module csi_trs (
     .top    (rf_q_top)
   );
 
+  // The record reads held copies of the sums, so that the next
+  // occasion can start while the record is built.
   wire [47:0] sum_rf_i;
   wire [47:0] sum_rf_q;
 
   csi_trs_acc u_acc_rf_i (
-    .clk   (clk),
-    .clear (rf_sum_clear),
-    .valid (1'b1),
-    .low   (rf_i_low),
-    .mid   (rf_i_mid),
-    .top   (rf_i_top),
-    .sum   (sum_rf_i)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .clear   (rf_sum_clear),
+    .valid   (1'b1),
+    .hold    (record_busy),
+    .low     (rf_i_low),
+    .mid     (rf_i_mid),
+    .top     (rf_i_top),
+    .sum     (sum_rf_i)
   );
 
   csi_trs_acc u_acc_rf_q (
-    .clk   (clk),
-    .clear (rf_sum_clear),
-    .valid (1'b1),
-    .low   (rf_q_low),
-    .mid   (rf_q_mid),
-    .top   (rf_q_top),
-    .sum   (sum_rf_q)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .clear   (rf_sum_clear),
+    .valid   (1'b1),
+    .hold    (record_busy),
+    .low     (rf_q_low),
+    .mid     (rf_q_mid),
+    .top     (rf_q_top),
+    .sum     (sum_rf_q)
   );
 
   // ----------------------------------------------------------------
@@ -865,6 +868,7 @@ module csi_trs (
     .clear   (tc_acc_clear),
     .valid   (tc_acc_valid),
     .select  (tc_acc_long),
+    .hold    (record_busy),
     .low     (tc_i_low),
     .mid     (tc_i_mid),
     .top     (tc_i_top),
@@ -878,6 +882,7 @@ module csi_trs (
     .clear   (tc_acc_clear),
     .valid   (tc_acc_valid),
     .select  (tc_acc_long),
+    .hold    (record_busy),
     .low     (tc_q_low),
     .mid     (tc_q_mid),
     .top     (tc_q_top),
@@ -896,6 +901,7 @@ module csi_trs (
 
   reg  [1:0]  rec_state;
   reg  [4:0]  rec_count;
+  reg  [6:0]  rec_slot;
   reg         rec_second;
   reg         cordic_start;
   wire        cordic_done;
@@ -950,6 +956,18 @@ module csi_trs (
       endcase
     end
 
+  wire rec_slot_clk;
+
+  csi_clock_gate u_rec_slot_gate (
+    .clk         (clk),
+    .enable      (record_go & (rec_state == R_IDLE)),
+    .test_enable (scan_en),
+    .gated_clk   (rec_slot_clk)
+  );
+
+  always @(posedge rec_slot_clk)
+    rec_slot <= occ_slot;
+
   // R_f and R_4 first, then R_14 alone
   csi_trs_cordic u_cordic (
     .clk     (clk),
@@ -982,7 +1000,7 @@ module csi_trs (
 
   always @*
     case (rec_count[2:0])
-      3'd0:    word = {4'd3, 1'b0, occ_slot, 4'd7, 48'd0};
+      3'd0:    word = {4'd3, 1'b0, rec_slot, 4'd7, 48'd0};
       3'd1:    word = {{16{sum_rf_i[47]}}, sum_rf_i};
       3'd2:    word = {{16{sum_rf_q[47]}}, sum_rf_q};
       3'd3:    word = {{16{sum_r4_i[47]}}, sum_r4_i};

@@ -5,8 +5,10 @@
 
 module csi_trs_acc (
   input         clk,
+  input         scan_en,
   input         clear,
   input         valid,
+  input         hold,
   input  [18:0] low,
   input  [18:0] mid,
   input  [7:0]  top,
@@ -15,7 +17,7 @@ module csi_trs_acc (
 
   // Each 16-bit slice adds one cycle after the slice below it and
   // takes its carries, so no carry chain is longer than 20 bits. The
-  // sum is exact three cycles after the last valid term.
+  // slices are exact three cycles after the last valid term.
   reg  [15:0] acc_low;
   reg  [15:0] acc_mid;
   reg  [15:0] acc_high;
@@ -53,6 +55,19 @@ module csi_trs_acc (
     acc_high   <= high_next;
   end
 
-  assign sum = {acc_high, acc_mid, acc_low};
+  // The sum output is a held copy of the slices, so that the finished
+  // total stays while the next one starts.
+  csi_trs_held #(
+    .WIDTH (16)
+  ) u_held (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .hold    (hold),
+    .clear   ({clear_high, clear_mid, clear}),
+    .low     (acc_low),
+    .mid     (acc_mid),
+    .high    (acc_high),
+    .held    (sum)
+  );
 
 endmodule

@@ -9,6 +9,7 @@ module csi_trs_acc_pair (
   input         clear,
   input         valid,
   input         select,
+  input         hold,
   input  [18:0] low,
   input  [18:0] mid,
   input  [7:0]  top,
@@ -18,7 +19,7 @@ module csi_trs_acc_pair (
 
   // As csi_trs_acc, but each slice adds into the accumulator chosen by
   // select in its cycle. A clear zeroes both and starts the chosen one
-  // from the term.
+  // from the term, and the sum outputs are held copies as there.
   reg  [15:0] low_0;
   reg  [15:0] low_1;
   reg  [15:0] mid_0;
@@ -128,7 +129,23 @@ module csi_trs_acc_pair (
   always @(posedge high_1_clk)
     high_1 <= select_high ? high_next : 16'd0;
 
-  assign sum_0 = {high_0, mid_0, low_0};
-  assign sum_1 = {high_1, mid_1, low_1};
+  // copies for the record
+  wire [95:0] held;
+
+  csi_trs_held #(
+    .WIDTH (32)
+  ) u_held (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .hold    (hold),
+    .clear   ({clear_high, clear_mid, clear}),
+    .low     ({low_1, low_0}),
+    .mid     ({mid_1, mid_0}),
+    .high    ({high_1, high_0}),
+    .held    (held)
+  );
+
+  assign sum_0 = {held[79:64], held[47:32], held[15:0]};
+  assign sum_1 = {held[95:80], held[63:48], held[31:16]};
 
 endmodule

@@ -107,11 +107,6 @@ reason = "scan chains are stitched after synthesis, and the RTL ties scan_out lo
 # ------------------------------------------------------------------
 
 [[allow]]
-what   = "constant_output"
-names  = ["apb_pready"]
-reason = "every APB access completes in its first access phase, so PREADY is always high (interface, section 2)"
-
-[[allow]]
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "every register is 32 bits wide and the byte offset apb_paddr[1:0] is ignored (interface, section 2)"

@@ -18,6 +18,7 @@ module pinedale_csi_tb;
   localparam int  RANK_HISTORY   = 16384;
   localparam int  STREAM_JOBS    = 64;
   localparam int  POLL_LIMIT     = 10000;
+  localparam int  APB_WAIT_LIMIT = 1000;
 
   localparam real WATCHDOG_NS        = 1.5e6;
   localparam real RECORD_TIMEOUT_NS  = 5.0e5;
@@ -346,22 +347,85 @@ module pinedale_csi_tb;
 
   always @(posedge apb_pclk) begin
     if (init_done) begin
-      if (apb_pready !== 1'b1)
-        fail($sformatf("apb_pready is %b, must always be high", apb_pready));
-      if ($isunknown(re_tready) || $isunknown(res_tvalid))
-        fail($sformatf("unknown value on re_tready %b or res_tvalid %b", re_tready, res_tvalid));
+      if ($isunknown(apb_pready) || $isunknown(re_tready) || $isunknown(res_tvalid))
+        fail($sformatf("unknown value on apb_pready %b, re_tready %b or res_tvalid %b",
+                       apb_pready, re_tready, res_tvalid));
     end
+  end
+
+  // ================================================================
+  // APB reset interval
+  // ================================================================
+
+  // PREADY falls at the first apb_pclk edge after either reset falls and
+  // rises at the third edge after both are high. Levels are sampled ahead
+  // of each edge's effect, so PREADY reads low up to and including the
+  // third edge after the release, and the first edge after a fall may
+  // read either level. An edge that meets a reset change is not judged.
+  realtime reset_change_time   = -1.0;
+  realtime reset_fall_time     = -1.0;
+  realtime reset_release_time  = -1.0;
+  realtime apb_edge_time       = -1.0;
+  bit      release_placed      = 1'b0;
+  int      edges_after_fall    = 0;
+  int      edges_after_release = 0;
+
+  task automatic set_reset(input int which, input logic level);
+    reset_change_time = $realtime;
+    if (which == 1) rst_n = level;
+    else            apb_presetn = level;
+    if (level == 1'b0)
+      reset_fall_time = $realtime;
+    else if (rst_n === 1'b1 && apb_presetn === 1'b1)
+      reset_release_time = $realtime;
+  endtask
+
+  // Level due at this edge, 2 where either level is allowed. A release
+  // that is not placed by the case may be caught one edge early.
+  function automatic int pready_due(input bit asserted);
+    if (edges_after_fall == 1)                return 2;
+    if (asserted || edges_after_release <= 2) return 0;
+    if (edges_after_release == 3)             return release_placed ? 0 : 2;
+    return 1;
+  endfunction
+
+  always @(posedge apb_pclk) begin
+    bit    asserted;
+    int    due;
+    string since;
+    if ($realtime != reset_change_time) begin
+      asserted = rst_n !== 1'b1 || apb_presetn !== 1'b1;
+      edges_after_fall    = (reset_fall_time >= apb_edge_time) ? 1 : edges_after_fall + 1;
+      edges_after_release = (reset_release_time >= apb_edge_time) ? 1 : edges_after_release + 1;
+      due = pready_due(asserted);
+      if (init_done && asserted && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1)
+        fail($sformatf("transfer at 0x%03h completed while rst_n %b apb_presetn %b",
+                       apb_paddr, rst_n, apb_presetn));
+      if (init_done && due != 2 && apb_pready !== 1'(due)) begin
+        since = asserted ? $sformatf("%0d after a reset fell", edges_after_fall)
+                         : $sformatf("%0d after the reset release", edges_after_release);
+        fail($sformatf("apb_pready %b at apb_pclk edge %s, expected %0d", apb_pready, since, due));
+      end
+    end
+    apb_edge_time = $realtime;
   end
 
   // ================================================================
   // APB master
   // ================================================================
 
+  // With at_once the setup phase starts now, between two rising edges,
+  // instead of just after the next one.
   task automatic apb_access(input bit write, input logic [11:0] address,
                             input logic [31:0] write_data,
-                            output logic [31:0] read_data, output logic slave_error);
-    @(posedge apb_pclk);
-    #(APB_SKEW_NS);
+                            output logic [31:0] read_data, output logic slave_error,
+                            input bit at_once = 1'b0);
+    int waits;
+    if (!at_once) begin
+      @(posedge apb_pclk);
+      #(APB_SKEW_NS);
+    end else if ($realtime == apb_edge_time)
+      fail($sformatf("access at 0x%03h started at once on a rising edge of apb_pclk", address));
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
@@ -372,9 +436,16 @@ module pinedale_csi_tb;
     #(APB_SKEW_NS);
     apb_penable = 1'b1;
 
+    // Access phase, extended while PREADY is low
+    waits = 0;
     @(posedge apb_pclk);
-    if (apb_pready !== 1'b1)
-      fail($sformatf("apb_pready %b in the access phase at 0x%03h", apb_pready, address));
+    while (apb_pready !== 1'b1) begin
+      if (waits == APB_WAIT_LIMIT)
+        fail($sformatf("apb_pready %b for %0d cycles in the access phase at 0x%03h",
+                       apb_pready, waits, address));
+      waits++;
+      @(posedge apb_pclk);
+    end
     if ($isunknown(apb_pslverr))
       fail($sformatf("unknown apb_pslverr at 0x%03h", address));
     if (!write && !apb_pslverr && $isunknown(apb_prdata))
@@ -1047,29 +1118,39 @@ module pinedale_csi_tb;
     fork
       begin
         #(delay_ns);
-        if (which == 1) rst_n = 1'b1;
-        else            apb_presetn = 1'b1;
+        set_reset(which, 1'b1);
       end
     join_none
   endtask
 
+  // Flags: [0] random release phase, [1] release placed APB_SKEW_NS after
+  // a falling edge of apb_pclk, [2] return while the reset is asserted
   task automatic apply_reset(input logic [23:0] which, input logic [31:0] flags, input logic [31:0] hold_ps);
     real hold_ns;
     real release_ns;
     real longest_ns;
-    if (which[1:0] == 2'b00)
-      fail($sformatf("RESET with A = %h", which));
-    hold_ns    = real'(hold_ps) / 1000.0;
+    if (which[1:0] == 2'b00 || (flags[0] && flags[1]))
+      fail($sformatf("RESET with A = %h, flags %h", which, flags));
+    hold_ns = real'(hold_ps) / 1000.0;
+
+    // A placed reset lasts whole apb_pclk periods from just after a falling edge
+    release_placed = flags[1];
+    if (flags[1]) begin
+      @(negedge apb_pclk);
+      #(APB_SKEW_NS);
+      hold_ns = $ceil(hold_ns / APB_PERIOD_NS) * APB_PERIOD_NS;
+    end
+
     longest_ns = 0.0;
     for (int target = 1; target <= 2; target++) begin
       if (which[target - 1]) begin
         release_ns = hold_ns + (flags[0] ? random_ns(10.0) : 0.0);
-        if (target == 1) rst_n = 1'b0;
-        else            apb_presetn = 1'b0;
+        set_reset(target, 1'b0);
         release_later(target, release_ns);
         if (release_ns > longest_ns) longest_ns = release_ns;
       end
     end
+    if (flags[2]) return;
     #(longest_ns);
     wait (rst_n === 1'b1 && apb_presetn === 1'b1);
   endtask
@@ -1150,14 +1231,14 @@ module pinedale_csi_tb;
     c      = command[31:0];
     case (opcode)
       OP_APB_WRITE: begin
-        apb_access(1'b1, a[11:0], c, data, slave_error);
+        apb_access(1'b1, a[11:0], c, data, slave_error, a[17]);
         if (slave_error !== a[16])
           fail($sformatf("APB write of %h to 0x%03h: PSLVERR %b, expected %b", c, a[11:0], slave_error, a[16]));
         checks++;
       end
 
       OP_APB_READ: begin
-        apb_access(1'b0, a[11:0], 32'h0, data, slave_error);
+        apb_access(1'b0, a[11:0], 32'h0, data, slave_error, a[17]);
         if (slave_error !== a[16])
           fail($sformatf("APB read of 0x%03h: PSLVERR %b, expected %b", a[11:0], slave_error, a[16]));
         if ((data & b) !== (c & b))
@@ -1242,10 +1323,12 @@ module pinedale_csi_tb;
     // Initial reset, released at a random phase. Both start high so that
     // the asynchronous clears see a falling edge in every simulator.
     #(1.0 + random_ns(1.0));
-    rst_n       = 1'b0;
-    apb_presetn = 1'b0;
-    #(120.0 + random_ns(10.0)) rst_n = 1'b1;
-    #(random_ns(10.0)) apb_presetn = 1'b1;
+    set_reset(1, 1'b0);
+    set_reset(2, 1'b0);
+    #(120.0 + random_ns(10.0));
+    set_reset(1, 1'b1);
+    #(random_ns(10.0));
+    set_reset(2, 1'b1);
     @(posedge apb_pclk);
     init_done = 1'b1;
 
