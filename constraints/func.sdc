@@ -108,11 +108,17 @@ set_false_path -hold -through $pll_lock
 
 # The register block accepts a divider write only while the PLL is
 # disabled, and raises the enable three apb_clk cycles after the last
-# change, so the dividers and enable are static at every ref_clk edge
-# while the PLL runs.
-set pll_config [get_pins {u_clk_rst.u_pll/enable u_clk_rst.u_pll/refdiv[*] u_clk_rst.u_pll/fbdiv[*]}]
+# change, so the dividers are static at every ref_clk edge while the
+# PLL runs.
+set pll_config [get_pins {u_clk_rst.u_pll/refdiv[*] u_clk_rst.u_pll/fbdiv[*]}]
 set_max_delay -ignore_clock_latency $crossing_delay -to $pll_config
 set_false_path -hold -to $pll_config
+
+# The enable is the PLL's asynchronous run control and has no setup or
+# hold check in its views. This bound is its only constraint, and keeps
+# its arrival within one core period of its apb_clk register.
+set pll_enable [get_pins u_clk_rst.u_pll/enable]
+set_max_delay -ignore_clock_latency $crossing_delay -to $pll_enable
 
 # Single-bit levels and the four-phase req and ack between apb_clk and
 # core_clk enter through the first stage of a synchronizer.

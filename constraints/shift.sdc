@@ -86,6 +86,11 @@ set_false_path -hold -through $pll_lock
 # The dividers and enable shift with the register block, but the PLL
 # output is deselected in test mode, so whatever the PLL makes of them
 # reaches no register.
-set pll_config [get_pins {u_clk_rst.u_pll/enable u_clk_rst.u_pll/refdiv[*] u_clk_rst.u_pll/fbdiv[*]}]
+set pll_config [get_pins {u_clk_rst.u_pll/refdiv[*] u_clk_rst.u_pll/fbdiv[*]}]
 set_max_delay -ignore_clock_latency $crossing_delay -to $pll_config
 set_false_path -hold -to $pll_config
+
+# The enable has no check in the PLL's views: this bound is its only
+# constraint.
+set pll_enable [get_pins u_clk_rst.u_pll/enable]
+set_max_delay -ignore_clock_latency $crossing_delay -to $pll_enable

@@ -39,7 +39,12 @@ csi_pll.v                           all        all     PLL behavioural model
 =================================== ========== ======= ============================================
 
 The PLL timing views (``views/gen_pll_views.py``) state the conditions of the
-three corners, which are given below.
+three corners, which are given below. The divider inputs have setup and hold
+checks to ``ref_clk``. The enable has none: it is the PLL's asynchronous run
+control, which stops the PLL at once when low and starts the lock sequence at
+the first ``ref_clk`` edge that finds it high, as in the behavioural model. The
+PLL macro must take it so, and the block bounds its path with a maximum delay
+of one core period (``constraints/func.sdc``).
 
 ====== ======= ===========
 Corner Supply  Temperature

@@ -89,7 +89,7 @@ reason = "status snapshot, held while sreq is high and loaded only after sreq is
 [[crossing]]
 scheme = "static"
 from   = ["*"]
-to     = ["u_clk_rst.u_pll.enable", "u_clk_rst.u_pll.refdiv*", "u_clk_rst.u_pll.fbdiv*"]
+to     = ["u_clk_rst.u_pll.refdiv*", "u_clk_rst.u_pll.fbdiv*"]
 reason = "the dividers change only while the PLL is disabled, and the enable rises three apb_clk cycles after the last change"
 
 # ------------------------------------------------------------------

@@ -199,13 +199,15 @@ for key, c in corners.items():
          "      related_ground_pin : VSSPLL;",
          "    }",
          "",
+         "    /* Asynchronous run control: low stops the PLL at once, and the",
+         "       lock sequence starts at the first ref_clk edge that finds it",
+         "       high, so it has no setup or hold against ref_clk. */",
          "    pin (enable) {",
          "      direction          : input;",
          "      capacitance        : 0.6;",
          "      related_power_pin  : VDDPLL;",
-         "      related_ground_pin : VSSPLL;"]
-    L += checks("      ", c)
-    L += ["    }"]
+         "      related_ground_pin : VSSPLL;",
+         "    }"]
     for bus, btype in (("refdiv", "refdiv_bus"), ("fbdiv", "fbdiv_bus")):
         L += ["",
               f"    bus ({bus}) {{",
