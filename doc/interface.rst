@@ -112,12 +112,12 @@ configuration (Section 5.3). It is never low for any other reason, so the stream
 is never back-pressured in operation. While the core is in reset, ``re_tready``
 is low, forced so asynchronously at the start of the reset.
 
-The ingress checks each symbol. After any core reset, beats are discarded up to
-and including the first beat with ``re_tlast``, so that a symbol cut by the
-reset is never taken as a whole one. Each symbol ends at ``re_tlast``. A symbol
-whose length differs from 12 x NRB beats is dropped: it contributes to no score,
-channel estimate or TRS sum, its slot's occasion (if any) is incomplete, and the
-counter SYMBOL_DROPS increments.
+The ingress checks each symbol. After any core reset, beats are discarded, and
+not counted, up to and including the first beat with ``re_tlast``, so that a
+symbol cut by the reset is never taken as a whole one. Each symbol ends at
+``re_tlast``. A symbol whose length differs from 12 x NRB beats is dropped: it
+contributes to no score, channel estimate or TRS sum, an occasion whose pattern
+includes the symbol is incomplete, and the counter SYMBOL_DROPS increments.
 
 2.4 Slot end
 ------------
@@ -155,10 +155,18 @@ its header, so that the report buffer can discard a record cut short.
 -------
 
 The APB slave follows AMBA APB (protocol version 2, with PREADY and PSLVERR).
-Every access completes in its first access phase: ``apb_pready`` is always high.
-``apb_paddr[1:0]`` is ignored; every register is 32 bits wide. An access is
-refused with ``apb_pslverr`` high in the cases listed in Section 3.4. A refused
-write changes nothing; a refused read returns zero.
+Outside a reset every access completes in its first access phase, with
+``apb_pready`` high. ``apb_pready`` is low while the APB side is in reset. It
+falls at the first rising edge of ``apb_pclk`` after ``apb_presetn`` or
+``rst_n`` is asserted, and rises again at the third rising edge after both are
+deasserted, so a transfer whose setup phase ends at the first rising edge after
+the release completes at the fourth. A transfer waits while ``apb_pready`` is
+low, and its PSLVERR and PRDATA are decided in the cycle before it completes,
+when the registers are already out of reset. A transfer that completes at the
+edge where ``apb_pready`` falls is still served, and its write is then cleared
+by the reset one edge later. ``apb_paddr[1:0]`` is ignored; every register is 32
+bits wide. An access is refused with ``apb_pslverr`` high in the cases listed in
+Section 3.4. A refused write changes nothing; a refused read returns zero.
 
 3 Registers
 ===========
@@ -264,8 +272,8 @@ ROW   CDM   Ports  DENSITY  REs (subcarrier, symbol) by index i        K0    L0 
 1     0     1      3        0:(k0,l0) 1:(k0+4,l0) 2:(k0+8,l0)          0-3   0-13     3
 2     0     1      0,1,2    0:(k0,l0)                                  0-11  0-13     rho
 3     1     2      0,1,2    0:(k0,l0) 1:(k0+1,l0)                      0-10  0-13     2 rho
-4     1     4      0        0:(k0,l0) 1:(k0+1,l0) 2:(k0+3,l0)          0-7   0-13     2
-                            3:(k0+4,l0)
+4     1     4      0        0:(k0,l0) 1:(k0+1,l0) 2:(k0+2,l0)          0-8   0-13     2
+                            3:(k0+3,l0)
 5     1     4      0        0:(k0,l0) 1:(k0+1,l0) 2:(k0,l0+1)          0-10  0-12     2
                             3:(k0+1,l0+1)
 5     2     4      0        same REs as row 5 with CDM 1               0-10  0-12     2
@@ -415,12 +423,15 @@ pass mask and the new active candidate.
 The core holds an active candidate, a valid bit, and the active candidate's
 reference score. After a core reset there is none. In pinned mode
 (CONTROL.AUTO 0), the active candidate is PINNED, always valid, and the rules
-below for automatic mode do not apply. In automatic mode, at each slot end:
+below for automatic mode do not apply. When AUTO returns to 1 there is no active
+candidate. In automatic mode, at each slot end:
 
 1. If the active candidate passed in the slot, its reference score becomes its
    score in this slot and its miss count is cleared; otherwise its miss count
-   increments, and when it reaches HOLD_SLOTS (not zero) the reference score is
-   expired.
+   increments, and while it is at least HOLD_SLOTS (not zero) the reference
+   score is expired. This holds for a count reached before a commit changed
+   HOLD_SLOTS, since a commit leaves the active candidate, its reference score
+   and its miss count as they are.
 2. Of the candidates that passed, the one with the highest score (the lowest
    index among equals) is the best.
 3. The best becomes active, with its score as the reference score, if there is
@@ -434,16 +445,22 @@ previous slot end is despread for the candidate made active at that end. For a
 slot that starts sooner, the choice between the old and the new active
 candidate is free. Its occasion starts at the first beat of symbol l0
 of that candidate in the slot. A buffer is then claimed if one is free; if none
-is free the occasion is lost and OCCASION_OVERFLOWS increments. The input stream
+is free the occasion is lost and OCCASION_OVERFLOWS increments, and it counts in
+no other counter. The input stream
 is never stalled. For ROW 5 the occasion spans symbols l0 and l0 + 1; if symbol
 l0 is not received, the slot has no occasion.
 
 At the slot end the occasion is complete if every symbol of its pattern was
-received and no symbol of the slot was dropped. A complete occasion whose candidate passed in
-the same slot is handed to the rank engine. Any other claimed buffer is freed;
-an incomplete occasion also increments INCOMPLETE_OCCASIONS. Hand-over happens
-within 64 core cycles of the slot end. The rank engine takes occasions in the
-order handed over.
+received whole. A complete occasion whose candidate passed in the same slot is
+handed to the rank engine. Any other claimed buffer is freed at the same time,
+and an incomplete occasion also increments INCOMPLETE_OCCASIONS. Hand-over
+happens within 64 core cycles of the slot end. The rank engine takes occasions
+in the order handed over, and frees a buffer once the last RB's words have been
+read.
+
+An active candidate whose VALID is low, pinned or disabled by a commit, still
+claims a buffer at its L0 and frees it at the slot end, with the counts above,
+but it never passes, so its occasions are never handed over.
 
 4.5 Rank engine
 ---------------
@@ -461,11 +478,12 @@ not zero, m_1 >= 2^29; when G is zero every m_i and e are zero. The eigenvalues 
 the exact G are matched to within 2^-12 x lambda_1 + 2^(e+2) each.
 
 The rank is the number of i in 1..4 with m_i x 65536 >= RANK_THRESHOLD x m_1,
-and 0 when m_1 is 0. The condition number is
-floor(65536 x m_1 / m_P) in unsigned 16.16 format, saturated at 0xFFFFFFFF,
-where P is the candidate's port count; it is 0xFFFFFFFF when m_P is 0, and 0 when
-m_1 is 0. Rank and condition number are exact functions of the reported
-mantissas.
+and 0 when m_1 is 0. The condition number is floor(65536 x m_1 / m_P) in
+unsigned 16.16 format, saturated at 0xFFFFFFFF, where P is the candidate's port
+count. It is 0xFFFFFFFF when m_P is 0 and m_1 is not, and 0 when m_1 is 0. Rank
+and condition number are exact functions of the reported mantissas. An
+occasion's rank uses the RANK_THRESHOLD applied when the rank engine takes the
+occasion.
 
 While ``res_tready`` is high, the interval between the starts of two successive
 RBs is at most 320 core cycles with ROTATION_UNITS = 2, and at most 600 with 1. Section 4.8 states
@@ -495,7 +513,8 @@ record is written with the sums and the phase of each, in units of 2^-16 of a
 turn, in [-0.5, 0.5) turn. A phase is within 4 units of the exact angle; the
 phase of a zero sum is zero. An occasion that misses one of its four symbols,
 has one dropped, or in which slot SLOT + 1 does not directly follow slot SLOT,
-gives no record.
+gives no record. A dropped symbol other than the four TRS symbols does not
+affect the occasion.
 
 The phases give the delay spread estimate and the Doppler shift: the delay is
 -phase_f / (4 x subcarrier spacing), and the Doppler shift phase_14 / (14 x
@@ -543,7 +562,8 @@ its sequence number is used, and RECORD_DROPS increments. The rank engine
 writes a rank record only while at least 17 words are free (its own 4 words plus
 one detector and one TRS record); otherwise it stalls, and the stall holds up
 the next RB. When a detector and a TRS record are ready in the same cycle, the
-detector record is written first; a rank record never overtakes either.
+detector record is written first. Otherwise records are written in the order in
+which they become ready, and a rank record never overtakes either.
 
 5 Resets and configuration
 ==========================
@@ -569,7 +589,8 @@ configuration (Section 5.3) and only then raises ``re_tready``; a loss of lock
 or a PLL re-program never leaves the core on default settings. A core reset
 clears the core's state: slot, scores, active candidate, occasion buffers (their
 contents are not cleared, but all are free), rank engine, TRS sums, FIFO and
-counters. The first access after a reset ends is served normally.
+counters. The first access after a reset ends waits until ``apb_pready`` is
+high (Section 2.6) and is then served normally.
 
 An APB reset alone resets every APB register except PLL_CONTROL, so software
 must write its configuration again before the next commit. The core runs on
@@ -584,6 +605,12 @@ cycles (30 ns, more than two ``ref_clk`` periods) after the write that sets it,
 so the divider inputs are stable at every ``ref_clk`` edge while the PLL runs.
 Lock follows within 20 us of the enable. Clearing ENABLE stops the core clock
 and resets the core.
+
+An APB reset alone keeps the core on its loaded
+configuration only while the core clock is at least 400 MHz. The core captures
+a commit up to four core cycles after its request, and an APB reset clears the
+request and the committed registers on one ``apb_pclk`` edge, so at a slower
+clock an APB reset during a commit can leave the core on the register defaults.
 
 5.3 Configuration commit
 ------------------------
@@ -634,6 +661,7 @@ Candidate change by the detector within     The despreader keeps the candidate t
 a slot                                      the slot's first symbol
 Transfer during core reset                  re_tready and res_tvalid low; APB accesses that need the
                                             core are refused (Section 3.4)
-Transfer during APB reset                   APB ignored; the RE and result streams go on
+Transfer during APB reset                   The APB transfer waits with PREADY low and is served
+                                            once the reset ends; the RE and result streams go on
 Detector and TRS record ready together      Detector record first
 =========================================== =====================================================

@@ -74,7 +74,10 @@ The core configuration is carried by ``cfg_*`` signals from ``csi_cfg_sync``.
 They change only in the cycle after ``cfg_apply``. Each unit samples the fields
 that it uses when a slot starts, in the cycle after it sees the slot's first
 beat at its own input, and keeps that copy for the whole slot, so a commit that
-is applied at a slot boundary governs exactly the slots after it.
+is applied at a slot boundary governs exactly the slots after it. RANK_THRESHOLD
+is the exception. The rank engine samples it when it takes an occasion, which
+can be after a later commit, so an occasion's rank uses the threshold applied at
+that time.
 
 ============================ ====== ==================================================
 Signal                       Width  Field (interface, Section 3.2)
