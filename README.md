@@ -19,6 +19,10 @@ TRS-store macros in rows along the north and south edges.
 
 ## Status
 
+The design is not signed off. No run has yet given SIGNOFF PASS with every
+project check passing: clock insertion at SS and the trunk's planned M6 width
+are open in every full run, and r17 also failed electrical (see Open below).
+
 Release 1.0 is commit 070a1ac, built by run r14 (`runs/r14_release.rst`):
 `make THREADS=14 signoff` in a fresh clone of that commit, from synthesis on
 the frozen RTL of commit c68834b to GDS, then the whole `signoff run --record`
@@ -28,8 +32,8 @@ and the trunk's planned M6 width. Its hand-off views are described in
 `doc/integration.rst`.
 
 Run r16 (`runs/r16_shift_allowance.rst`), `make THREADS=14 signoff` in a
-fresh clone of commit 9db2c5d, is the latest full run that ended **SIGNOFF
-PASS** (27 checks passed, none failed); its project checks failed only clock
+fresh clone of commit 9db2c5d, is the latest run that ended **SIGNOFF PASS**
+(27 checks passed, none failed); its project checks failed only clock
 insertion at SS (367.5 ps in func, 393.7 ps in shift) and the trunk's planned
 M6 width. The table below gives r16 and r17 side by side.
 
@@ -66,7 +70,7 @@ Figures are from run r16 (`runs/r16_shift_allowance.rst`): `make THREADS=14
 signoff` in a fresh clone of commit 9db2c5d, on the frozen RTL of commit
 c68834b, with its whole `signoff run --record`, and beside them from run r17
 (`runs/r17_trunk_rows.rst`, a fresh clone of commit 83d0d13). The State
-column is that of r16, the latest signed-off run. Setup is at SS (0.63 V,
+column is that of r16, the latest run that ended SIGNOFF PASS. Setup is at SS (0.63 V,
 100 C), hold at FF, with the SDC's 5% derates and 40 ps setup and 10 ps hold
 uncertainty. The die is 367.200 x 263.520 um.
 
@@ -87,7 +91,7 @@ uncertainty. The die is 367.200 x 263.520 um.
 | DRC, LVS, routing (`signoff`) | no class beyond a stock block's; clean | drc, lvs and routing pass; 0 router markers | pass | closed |
 | Global routing overflow; detailed routing | none; clean | none, 18.07% of resources; 0 markers (first route 60 min, ECO route 55 min, 26.1 GB peak) | none, 18.06% of resources; 0 markers (first route 39 min, ECO route 39 min, 26.2 GB peak) | closed |
 | Scan shift, four-state reset (project checks) | pass | 64 chains, 29,311 flops, 11 lockups: pass; reset: pass | pass, pass | closed |
-| Utilization | at most 70% | 56.7% | 56.7% | closed |
+| Utilization | 52% at RTL freeze (`check-floorplan` holds 0.52 +- 0.025 at global placement) | 51.8% at global placement (specification, section 5.1); 56.7% routed | 56.7% routed | closed |
 | SLVT share | at most 32% | 2.8% | 2.8% | closed |
 | Reserved M7 tracks, PLL keep-out | empty | empty | empty | closed |
 | Hand-off views (`make views`, `make check-views`) | built and checked | built in r16's clone; LEF check and the models at SS, TT, FF (largest difference 0.0 ps) pass; release 1.0's views are r14's | built in r17's clone (549 s); check-views passes (426 pins, 1,913 open tracks; 574 slacks a corner within 2.0 ps) | closed |
@@ -124,6 +128,9 @@ Known weaknesses:
   pins differently (r17 record, section 1); the function and the placement's
   timing were the same.
 - 675 of rtl's 92,549 compare points rest on 20,000 random cycles, not a proof.
+- `runs/trials/` holds the clock-gate upsizing trial of the r17 record,
+  section 6, which runs with `make tcl` on r17's routed database and the flow
+  of commit e6707de; neither the flow nor CI uses it.
 - `make ir` left out every cell added after the power grid until commit
   db48c1d (18,920 supply pins on r13's placement), so its earlier figures for
   the grid variants read low; sign-off's `ir` was not affected.
