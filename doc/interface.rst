@@ -438,23 +438,23 @@ candidate. In automatic mode, at each slot end:
    no active candidate, or the reference score is expired, or the best's score
    is greater than the reference score.
 
-The update is complete 64 core cycles after the slot end. The despreader
+The update is complete within 72 core cycles of the slot end. The despreader
 follows, throughout a slot, the candidate that is active when the slot's first
-beat is transferred, so a slot that starts at least 64 core cycles after the
-previous slot end is despread for the candidate made active at that end. For a
-slot that starts sooner, the choice between the old and the new active
-candidate is free. Its occasion starts at the first beat of symbol l0
-of that candidate in the slot. A buffer is then claimed if one is free; if none
-is free the occasion is lost and OCCASION_OVERFLOWS increments, and it counts in
-no other counter. The input stream
-is never stalled. For ROW 5 the occasion spans symbols l0 and l0 + 1; if symbol
-l0 is not received, the slot has no occasion.
+beat reaches it through the ingress and descrambler stages, so a slot that
+starts at least 64 core cycles after the previous slot end is despread for the
+candidate made active at that end. For a slot that starts sooner, the choice
+between the old and the new active candidate is free. Its occasion starts at the
+first beat of symbol l0 of that candidate in the slot. A buffer is then claimed
+if one is free; if none is free the occasion is lost and OCCASION_OVERFLOWS
+increments, and it counts in no other counter. The input stream is never
+stalled. For ROW 5 the occasion spans symbols l0 and l0 + 1; if symbol l0 is not
+received, the slot has no occasion.
 
 At the slot end the occasion is complete if every symbol of its pattern was
 received whole. A complete occasion whose candidate passed in the same slot is
 handed to the rank engine. Any other claimed buffer is freed at the same time,
 and an incomplete occasion also increments INCOMPLETE_OCCASIONS. Hand-over
-happens within 64 core cycles of the slot end. The rank engine takes occasions
+happens within 72 core cycles of the slot end. The rank engine takes occasions
 in the order handed over, and frees a buffer once the last RB's words have been
 read.
 
@@ -509,12 +509,13 @@ SLOT + 1. The estimator accumulates, over all four antennas:
   conj(h(0, L0 + 4, n)) x h(1, L0 + 4, n).
 
 Each sum is exact in 48-bit two's complement. At the end of slot SLOT + 1 a TRS
-record is written with the sums and the phase of each, in units of 2^-16 of a
-turn, in [-0.5, 0.5) turn. A phase is within 4 units of the exact angle; the
-phase of a zero sum is zero. An occasion that misses one of its four symbols,
-has one dropped, or in which slot SLOT + 1 does not directly follow slot SLOT,
-gives no record. A dropped symbol other than the four TRS symbols does not
-affect the occasion.
+record is written, or dropped (Section 4.8), within 135 core cycles, with the
+sums and the phase of each, in units of 2^-16 of a turn, in [-0.5, 0.5) turn. A
+phase is within 4 units of the exact angle; the phase of a zero sum is zero. An
+occasion that misses one of its four symbols, has one dropped, or in which slot
+SLOT + 1 does not directly follow slot SLOT, gives no record. A dropped symbol
+other than the four TRS symbols does not affect the occasion. The next occasion
+can start as soon as slot SLOT + 1 ends.
 
 The phases give the delay spread estimate and the Doppler shift: the delay is
 -phase_f / (4 x subcarrier spacing), and the Doppler shift phase_14 / (14 x
@@ -633,9 +634,11 @@ during that copy too.
 
 The core sends its counters and status to the APB side continuously through a
 four-phase handshake. An APB read returns the last value received, which is at
-most 2 us old while the core runs. STATUS.CORE_READY rises only after the first
-status transfer that follows the core's first configuration apply, so counters
-read once CORE_READY is high never show values from before a core reset.
+most 2 us old while the core runs. A counter or STATUS field shows an event
+within 128 core cycles of the beat or slot end that causes it. STATUS.CORE_READY
+rises only after the first status transfer that follows the core's first
+configuration apply, so counters read once CORE_READY is high never show values
+from before a core reset.
 
 6 Shared resources and ordering
 ===============================
