@@ -95,25 +95,25 @@ of writing, and section 2 gives the runs.
 ===== ======== ==================================== ====================================== ============================== ==========
 ID    Severity Failing case                         Fix                                    Covered by                     Status
 ===== ======== ==================================== ====================================== ============================== ==========
-DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  353 ps (r17)
+DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  375 ps (r18)
                reads 411 ps at SS against a budget  the tap net's 167 um and slew get a    routed, extracted layout
                of 335 ps; even all-M6 wiring reads  row of their own; M7 at 12.5 ohm/um,
                about 356 ps                         not half of M5
-DR-15 high     A 0.160 um M6 trunk cannot pass the  Trunk stages at fixed points on VDD    ``check-layout`` trunk item    open: in
-               grid's stack pads: 0.238 um between  rails; along each M6 run the grid      (M6 width 0.160 um); ``make    trial
-               the nets' bars, 0.304 um needed      moves the rail's stack middles half    ir``                           (r17)
+DR-15 high     A 0.160 um M6 trunk cannot pass the  Trunk stages at fixed points on VDD    ``check-layout`` trunk item    passes
+               grid's stack pads: 0.238 um between  rails; along each M6 run the grid      (M6 width 0.160 um); ``make    (r18)
+               the nets' bars, 0.304 um needed      moves the rail's stack middles half    ir``
                                                     a row up (specification, 7)
-DR-16 med-high Skew 85 ps at SS: tap halves 17.5    Leaf loads and level wire lengths      ``check-clocks`` skew at SS    51 ps,
+DR-16 med-high Skew 85 ps at SS: tap halves 17.5    Leaf loads and level wire lengths      ``check-clocks`` skew at SS    71 ps,
                ps apart, level wires 9 to 65 um,    to balance; a one-register gate clone
-               one-register clones 33 ps early      is the early end                                                      passes (r17)
+               one-register clones 33 ps early      is the early end                                                      passes (r18)
 DR-17 high     Shift SDC held scan_en at the port,  The flow's shift timing and the clock  ``check-clocks`` in shift:     fixed in
                so the clock gates passed no rising  check hold it at the scan flops'       every register measured on     the flow
                edge and 80% of the registers were   select pins; resets held released      its rising edge
                untimed in the flow's shift repair   (specification, 4.3)
-DR-18 low-med  Shift balance holds at SS only: the  Lockup latch at each chain's crossing  ``check-clocks`` in shift at   passes:
-               RVT delay cells leave the APB tree   between the trees; chain sized on      FF; ``check-scan``             75 ps SS,
+DR-18 low-med  Shift balance holds at SS only: the  Lockup latch at each chain's crossing  ``check-clocks`` in shift at   open:
+               RVT delay cells leave the APB tree   between the trees; chain sized on      FF; ``check-scan``             92 ps SS,
                68 ps early at FF                    both corners with SLVT cells                                          60 ps FF
-                                                    (603bd4e)                                                             (r15)
+                                                    (603bd4e)                                                             (r18)
 DR-19 high     The two PLL bumps, centred on the    Bump sites on the chip's bump grid     ``ir`` with feed points at     open
                PLL's straps, are 16 um pads 3.1 um  with the PLL straps carried to them    buildable sites
                apart; the PLL budget of 6 mV has
@@ -145,6 +145,19 @@ any of them), and the M9, M8 and via spacings against the kit's rules.
 
 2 Status of the covering runs
 =============================
+
+Run r18 (``runs/r18_port_repairs.rst``) is ``make signoff`` in a fresh clone
+of commit ec6b680, with the RTL repairs of commit 4afa68f, the trunk rows of
+commits ab75897 and 38f70a7 and the ECO's slew split. Its sign-off passes
+every check: ``slack``, ``electrical`` and ``ir`` (VDD 1.85% at a
+channel-store memory, DR-20; VSS 1.63% at clk_core_1_0_0_3, DR-13).
+``check-layout`` passes the trunk (3 nets, 4 M6 segments at 0.160 um, none
+narrower, DR-15). ``check-clocks`` reads func insertion 374.9 ps at SS,
+305.7 ps at TT and 271.2 ps at FF (DR-14 stays open), func skew 71.1, 63.5
+and 60.3 ps (DR-16 passes), and shift skew 92.2, 63.5 and 60.3 ps, so DR-18
+is open again at SS: the ECO's shift step puts the APB tree at the core
+tree's late end, and the core tree spreads 20 ps more than in r17. The r17
+status follows.
 
 Run r17 (``runs/r17_trunk_rows.rst``) is ``make signoff`` in a fresh clone
 of commit 83d0d13, r16's flow with those halved last-level regions (commit

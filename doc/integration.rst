@@ -97,6 +97,13 @@ pinedale_csi_physical.v         109 MB      not checked by the project
 pinedale_csi_{ss,tt,ff}.spef    333 MB each one extraction
 =============================== =========== =============================================
 
+Release 1.0 predates the RTL repairs of commit 4afa68f and the PLL enable
+views of commit ec6b680. The views of run r18 (commit ec6b680), built and
+checked the same way in its clone, pass with 576 slacks a corner within
+2.0 ps, the two new ones for ``apb_pready``, which now leaves a register
+(Run r18 record, section 7). The design is not signed off, and no release has
+been made from r18.
+
 The models place the ``core_clk_out`` edge 94.6 to 103.7 ps after the PLL pin
 at SS, 77.7 to 84.6 ps at TT and 68.7 to 74.7 ps at FF.
 

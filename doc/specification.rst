@@ -277,8 +277,9 @@ RTL freeze from the frozen netlist with scan flops and taps, 23,532 um2 of
 standard cells and 25,210 um2 of macros. At 52% and 1.4 the core is
 362.880 x 259.200 um, and with 2.16 um margins the die is 367.200 x 263.520 um.
 Its height is a multiple of the 2.16 um macro grid and its width a multiple of
-the 0.054 um site, so utilization at global placement comes to 51.8%. The outline
-is fixed in the flow's settings (``CORE_WIDTH``, ``CORE_HEIGHT``), and
+the 0.054 um site, so utilization at global placement comes to 51.8%. The
+repaired RTL of commit 4afa68f reads 54.3% on the same outline, within
+``check-floorplan``'s 0.52 +- 0.025. The outline is fixed in the flow's settings (``CORE_WIDTH``, ``CORE_HEIGHT``), and
 ``make outline`` prints it again from a floorplan.
 
 5.2 Placement
@@ -704,10 +705,19 @@ read 323.3 ps of slew at FF against 320 ps after the ECO's routing of the
 whole block; slack passes (func setup +6.8 ps at SS, hold +6.2 ps at FF) and
 the static drop is 1.84% on VDD and 1.82% on VSS. Its clock insertion at SS
 is 352.6 ps, skew 50.9 ps (runs/r17_trunk_rows.rst). It has 181,299 cells at
-56.7% utilization, 2.8% of them SLVT. The trunk rows of section 7 and the
-ECO's slew split came after it and have not been through a full run; a
-routed trial build with the trunk rows passes the trunk check.
+56.7% utilization, 2.8% of them SLVT.
 
-The RTL is frozen at commit c68834b. The die outline of section 5.1 was set
-from that RTL. A later RTL change needs a reason from a report, a review
-finding or a failing test, and is listed in the README with it.
+Run r18, ``make THREADS=14 signoff`` in a fresh clone of commit ec6b680
+(r17's flow with the trunk rows of section 7 and the ECO's slew split, and
+the RTL of commit 4afa68f), ended SIGNOFF PASS, with func setup +14.0 ps at
+SS, hold +5.8 ps at FF and a static drop of 1.85% on VDD and 1.63% on VSS.
+The project's checks pass the trunk and fail clock insertion at SS (374.9 ps)
+and shift skew at SS (92.2 ps) (runs/r18_port_repairs.rst). Synthesis gives
+148,984 cells and 29,941 flops, 1.8% over the plan, and the routed block has
+183,890 cells at 57.1% utilization, 2.5% of them SLVT.
+
+The RTL was frozen at commit c68834b, and the die outline of section 5.1 was
+set from it. Commit 4afa68f changes it to repair five defects found at the
+ports (the README lists them), each with a failing test. A later RTL change
+needs a reason from a report, a review finding or a failing test, and is
+listed in the README with it.

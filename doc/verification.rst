@@ -252,8 +252,10 @@ all modules (bar 26 of 30)    28 of 30         29 of 30
 control logic (bar 14 of 20)  19 of 20         20 of 20
 ============================= ================ ================
 
-The survivors of the earlier run are listed below with their verdict in the
-later one.
+On commit 4afa68f, with the cases of the port repairs, the same draw catches
+29 of 30 and 20 of 20 (the ``make test`` run before run r18 and r18's own
+sign-off), with mutant 8 the one survivor. The survivors of the earlier run
+are listed below with their verdict in the later one.
 
 ====== ============================ ========================================= =========
 Mutant Place                        Change                                    Verdict
