@@ -210,3 +210,65 @@ The GDS is 342 MB.
 Sign-off's DRC ran on 206 of 1,026 windows. No ECO was tried on this
 database for the clock misses, and the hand-off views were not compared with
 release 1.0's beyond the figures above.
+
+9 Runs beside r18
+=================
+
+These shorter runs decided changes of this session. Each ran on fourteen or
+fewer threads in a folder outside the repository.
+
+**Constraint trial.** The RTL of commit 1af3f3f with the PLL views,
+constraints and crossing entry that became commit ec6b680 was placed with
+``make THREADS=4 place``: setup -7.6 ps (TNS -118.1 ps) and hold +34.1 ps in
+the placement's one-corner view, 156,558 cells, utilization 54.0%. ``make
+early`` on it passed sdc (22 of 22), constrained (19 of 19), exceptions (3 of
+3) and placement (2 of 2). A copy of the sign-off configuration with
+``files.odb`` pointed at ``5_place.odb`` (not committed) passed crossings, 9
+of 9 in 74 s, with the enable out of the static entry. This decided that the
+enable could leave the static waiver before the full run.
+
+**Test groups.** ``signoff run --only lock,design,bench,coverage,mutants`` on
+the tree of commit 4afa68f before it was committed passed design 14 of 14,
+bench 15 of 15 and coverage 3 of 3, and mutants caught 29 of 30 and 20 of 20
+in 215 s, with mutant 8 the one survivor. The same ten runs in Verilator and
+``checks/reset_x.py --view rtl`` passed there too.
+
+**Directed despreader check.** A directed check outside the repository (not
+committed), with slots sent back to back while the active candidate changes,
+passed 43 scenarios and then failed one on a detector score (0x0f00af4a
+against the model's 0x11aeb2e8). Its slot numbers had run past 79, to 96 and
+97, which ``re_tuser`` does not allow. The descrambler's ``cinit_triple``
+holds 3 x (14 n_s + l + 1) in 12 bits, at most 3,360 for legal numbers, and
+wrapped at slot 97. With the slot numbers taken modulo 80, all 464 records
+matched. This is not a design defect. It led to the generator's check that
+every slot number lies in 0 to 79 (commit 4afa68f).
+
+**Latency measurement.** ``runs/trials/r18_latency/run.sh`` builds a copy of
+the testbench with the monitors of ``latency_monitor.svh``. It runs the ten
+runs and three cases of ``latency_cases.py``: a TRS record against a
+rank-record stream (``trsrank``), eight ROW 4 candidates closing every sum on
+symbol 13 (``drain``), and an incomplete occasion with dropped records at
+symbol-13 slot ends (``drops``). It runs on the RTL of commit 4afa68f, which
+commits ec6b680 to 71e879c share. Each latency counts core edges from the
+slot end, or from the beat that causes the event. All 13 runs pass, and no
+change of a counter or field is left without a cause. Its largest figures
+are below, and they set the figures of commit cf2dab8.
+
+============================= ========= =============
+Event                         Largest   Run
+============================= ========= =============
+TRS record, last word         135       trsrank
+TRS record dropped            125       drops
+RECORD_DROPS after a TRS drop 126       drops
+RECORD_DROPS after a detector 105       drops
+INCOMPLETE_OCCASIONS          72        drops
+Active candidate update       70        drain, drops
+Occasion queued (hand-over)   71        drain
+OCCASION_OVERFLOWS            16        backpressure
+SYMBOL_DROPS                  2         slots
+============================= ========= =============
+
+The monitors were not tried on a planted fault.
+
+**CI.** ``.ci/run`` passed on fresh clones with an empty HOME: commit cf2dab8
+in 765 s beside r18, and commit 71e879c in 758 s after it.

@@ -129,7 +129,9 @@ Known weaknesses:
   a proof.
 - `runs/trials/` holds the clock-gate upsizing trial of the r17 record,
   section 6, which runs with `make tcl` on r17's routed database and the flow
-  of commit e6707de; neither the flow nor CI uses it.
+  of commit e6707de, and the latency measurement of the r18 record, section
+  9 (`r18_latency/run.sh WORKDIR`), which runs on the RTL of commit 4afa68f and
+  later. Neither the flow nor CI uses them.
 - `make ir` left out every cell added after the power grid until commit
   db48c1d (18,920 supply pins on r13's placement), so its earlier figures for
   the grid variants read low; sign-off's `ir` was not affected.
