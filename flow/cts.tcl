@@ -159,6 +159,19 @@ puts [format "cts: tap at (%.3f, %.3f) um, %.1f um from the registers' centroid"
   [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu)}]]
 set tap_net $driven_net
 
+# The multiplexer stands against the west side of the first stage, on
+# its row. The stages' points were taken beside the multiplexer as
+# runs r14 to r17 placed it, but the placer is free to move it: in run
+# r18 it stood 9.6 um from the first stage, and at the clock stage the
+# first stage's input then arrived 6.1 ps later, with a 32.1 ps slew
+# against 21.4 ps, and the level-1 buffers' inputs 9.9 ps later than on
+# r17's placement (runs/r19_tree_fanout.rst, section 2).
+set first [find_inst clk_trunk_0]
+lassign [$first getLocation] first_x first_y
+$mux setOrient [[row_at $first_y] getOrient]
+$mux setLocation [expr {$first_x - [[$mux getMaster] getWidth]}] $first_y
+$mux setPlacementStatus PLACED
+
 foreach iterm $sinks {
   $iterm disconnect
   $iterm connect $tap_net
@@ -434,7 +447,7 @@ leaf_buffers $tap_net clk_core
 leaf_buffers $apb_net clk_apb
 
 detailed_placement
-foreach name [concat ref_clk_pll_buf ref_clk_port_buf core_clk_out_buf [lmap s [lsearch -all -inline -glob [lmap i [$block getInsts] {$i getName}] clk_trunk_*] {set s}]] {
+foreach name [concat ref_clk_pll_buf ref_clk_port_buf core_clk_out_buf $::env(CORE_CLOCK_MUX) [lmap s [lsearch -all -inline -glob [lmap i [$block getInsts] {$i getName}] clk_trunk_*] {set s}]] {
   [find_inst $name] setPlacementStatus FIRM
 }
 
@@ -609,18 +622,64 @@ proc nearest_pair_spot {x y cell} {
 # own; the halves stay at the same level, and the tree stays balanced
 # by level. Upper levels keep one buffer a part: halving them doubles
 # the levels below and read later at the clock stage.
+#
+# A part of the last level whose leaf drivers spread over more than
+# LAST_LEVEL_SPAN um on its longer side is halved in the same way. In
+# run r18 the thirteen such parts (up to 59.2 um, clk_core_1_0_0_2) were
+# among the latest branches on the routed, extracted layout: their
+# buffers drove 10 to 21 leaf drivers over wires of up to 19.5 ps at SS
+# (runs/r19_tree_fanout.rst, section 2).
+proc part_span {part} {
+  set xs [lmap point $part {lindex $point 1}]
+  set ys [lmap point $part {lindex $point 2}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
 proc last_level_parts {points ways} {
   set parts {}
+  set span_limit [expr {$::env(LAST_LEVEL_SPAN) * $::dbu}]
   foreach part [split_parts $points $ways] {
     lassign [group_centre $part] x y
     if {[llength $part] > 1 && [row_box_at $x $y] == ""} {
       incr ::split_over_memory
+      set parts [concat $parts [split_parts $part 2]]
+    } elseif {[llength $part] > 1 && [part_span $part] > $span_limit} {
+      incr ::split_wide
       set parts [concat $parts [split_parts $part 2]]
     } else {
       lappend parts $part
     }
   }
   return $parts
+}
+
+# Each halving above gives the buffer one level up a fifth or sixth
+# load on a net that spans its whole region. In run r18 the six such
+# buffers of the level above the last (clk_core_1_1_0 with six loads,
+# its children's inputs at 278 to 284 ps against 256 to 265 ps under
+# buffers with four) led every branch later than 357 ps at SS save one.
+# A part of that level whose last level would take more than its ways
+# is therefore halved at its own level, and each half gets a buffer of
+# its own over a last level of its own. The tree keeps its number of
+# levels, so that every leaf driver stays the same number of buffers
+# from the root.
+proc crowded_parts {parts ways} {
+  set result {}
+  foreach part $parts {
+    set memory $::split_over_memory
+    set wide $::split_wide
+    set count [llength [last_level_parts $part $ways]]
+    set ::split_over_memory $memory
+    set ::split_wide $wide
+    if {[llength $part] > 1 && $count > $ways} {
+      incr ::split_crowded
+      set result [concat $result [split_parts $part 2]]
+    } else {
+      lappend result $part
+    }
+  }
+  return $result
 }
 
 proc tree_level {parent_net points levels prefix} {
@@ -632,6 +691,8 @@ proc tree_level {parent_net points levels prefix} {
   set index 0
   if {[llength $rest] == 0} {
     set parts [last_level_parts $points $ways]
+  } elseif {[llength $rest] == 2} {
+    set parts [crowded_parts [split_parts $points $ways] [lindex $rest 0]]
   } else {
     set parts [split_parts $points $ways]
   }
@@ -659,11 +720,13 @@ proc build_tree {root_net prefix levels} {
   }
   set ::tree_buffers 0
   set ::split_over_memory 0
+  set ::split_wide 0
+  set ::split_crowded 0
   set ::far_from_spots 0
   set ::left_channels 0
   set ::off_rows 0
   tree_level $root_net $points $levels $prefix
-  puts "cts: $prefix tree of $::tree_buffers buffers over [llength $points] leaf drivers, $::split_over_memory last-level parts halved at a memory, $::far_from_spots beyond $::env(QUIET_SPOT_RANGE) um of a quiet spot, $::left_channels of them moved out of a segment with no strap pair, $::off_rows centred over a memory"
+  puts "cts: $prefix tree of $::tree_buffers buffers over [llength $points] leaf drivers, $::split_over_memory last-level parts halved at a memory, $::split_wide halved over $::env(LAST_LEVEL_SPAN) um, $::split_crowded parts above them halved, $::far_from_spots beyond $::env(QUIET_SPOT_RANGE) um of a quiet spot, $::left_channels of them moved out of a segment with no strap pair, $::off_rows centred over a memory"
 }
 
 build_tree $tap_net core $::env(TREE_LEVELS)

@@ -17,7 +17,9 @@ estimate_parasitics -placement
 
 # In shift mode test_clk reaches the APB registers through a tree far
 # smaller than the core's trunk and tree, so the APB tree is delayed to
-# the core tree's mean arrival on the multiplexer's test input alone.
+# the middle of the core tree's arrivals on the multiplexer's test input
+# alone. All nets here are estimated from placement, the chain's too, so
+# no allowance is taken for its wires.
 # The functional clocks do not pass that input.
 balance_test_clock $::env(CORE_CLOCK_MUX) $::env(APB_CLOCK_MUX) $::env(TEST_CLOCK_DELAY) $::env(TEST_CLOCK_CELLS)
 

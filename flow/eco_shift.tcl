@@ -4,7 +4,7 @@
 # ==================================================================
 
 # In shift mode both clock trees carry test_clk. The APB tree is first
-# delayed to the core tree's mean arrival (test_clock_balance.tcl); the
+# delayed to the middle of the core tree's arrivals (test_clock_balance.tcl); the
 # scan inputs still short of hold then get delay cells, and the paths
 # still short after that (APB registers into the core's configuration
 # capture, the reset synchronizer's removal, the APB read data at the
@@ -79,9 +79,16 @@ write_snapshot $before $::env(BUILD_DIR)/8_route_cells.txt
 # r10: the APB tree then arrived 69 ps after the core tree in shift and
 # shift skew reached 102.7 ps at SS). Here the chain is taken out and
 # built again on the extracted wires.
+#
+# The new chain's nets have no wires here, and the ECO's routing then
+# clocks the APB registers later than this step sees: in run r18 by 20.8
+# to 21.3 ps at SS and 12.7 to 12.8 ps at FF (runs/r19_tree_fanout.rst,
+# section 3). The balance takes the APB arrivals that much later
+# (TEST_CLOCK_ROUTE_ALLOWANCE_PS).
 global_route -start_incremental
 remove_test_clock_delay $::env(APB_CLOCK_MUX)
-balance_test_clock $::env(CORE_CLOCK_MUX) $::env(APB_CLOCK_MUX) $::env(TEST_CLOCK_DELAY) $::env(TEST_CLOCK_CELLS)
+balance_test_clock $::env(CORE_CLOCK_MUX) $::env(APB_CLOCK_MUX) $::env(TEST_CLOCK_DELAY) $::env(TEST_CLOCK_CELLS) \
+  $::env(TEST_CLOCK_ROUTE_ALLOWANCE_PS)
 
 # The new chain's nets have no wires yet, so this session times them
 # with pin loads alone. In run r15 the routed chain then clocked the APB

@@ -171,6 +171,9 @@ APB_TREE_LEVELS    = 4 BUFx12f_ASAP7_75t_SL
 # Farthest a tree buffer moves from its loads' centre to a row segment
 # fed by both supplies on either side (cts.tcl, quiet_spot), in um
 QUIET_SPOT_RANGE   = 12
+# Longest side, in um, of the leaf drivers under one last-level buffer;
+# a wider part is halved (cts.tcl, last_level_parts)
+LAST_LEVEL_SPAN    = 40
 # Trunk and upper tree nets, routed on M6 and M7 under the trunk rule
 UPPER_CLOCK_NETS   = core_clk_trunk_* core_clk_tap clk_core_?_net clk_core_?_?_net
 SETUP_REPAIR       = 1
@@ -220,6 +223,11 @@ DRT_END_ITERATION  = 64
 # multiplexer's test input (test_clock_balance.tcl)
 TEST_CLOCK_DELAY   = HB4xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL
 TEST_CLOCK_CELLS   = 12
+# How much later the APB registers clock at the slow and the fast corner
+# once the ECO has routed the chain that its shift step builds on
+# unrouted nets (flow/eco_shift.tcl): run r18 read 20.8 to 21.3 ps and
+# 12.7 to 12.8 ps
+TEST_CLOCK_ROUTE_ALLOWANCE_PS = 21 13
 # Buffer at each port that switches and has none (ECO); clock inputs
 # are the clock tree's
 PORT_BUFFER_CELL   = BUFx4_ASAP7_75t_R

@@ -77,24 +77,37 @@ proc arrival_window {pin_names side} {
   return [list $low $high]
 }
 
-# How far the APB tree's arrivals reach beyond the core tree's, at the
-# slow corner (late arrivals) and the fast corner (early arrivals): the
-# larger overshoot at either corner, and whether the APB tree is early
-# or late there. The overshoot is negative when the APB window lies
-# inside the core window at both.
-proc apb_overshoot {core_windows apb_sinks} {
+# How far the middle of the APB tree's arrivals lies from the middle of
+# the core tree's, at the slow corner (late arrivals) and the fast
+# corner (early arrivals), each APB arrival taken allowance ps later
+# (a dict by side): the larger distance of the two corners, and whether
+# the APB tree is early or late at that corner.
+proc apb_offset {core_windows apb_sinks allowance} {
   set worst ""
   foreach side {max min} {
     lassign [dict get $core_windows $side] core_low core_high
     lassign [arrival_window $apb_sinks $side] apb_low apb_high
-    foreach value [list [expr {$core_low - $apb_low}] [expr {$apb_high - $core_high}]] way {early late} {
-      if {$worst == "" || $value > $worst} {
-        set worst $value
-        set worst_way $way
-      }
+    set offset [expr {($apb_low + $apb_high) / 2.0 + [dict get $allowance $side] - ($core_low + $core_high) / 2.0}]
+    if {$worst == "" || abs($offset) > $worst} {
+      set worst [expr {abs($offset)}]
+      set worst_way [expr {$offset < 0 ? "early" : "late"}]
     }
   }
   return [list $worst $worst_way]
+}
+
+# The spread of the core and APB trees' arrivals together at each
+# corner, the APB arrivals taken allowance ps later: what check-clocks
+# reads as shift skew once the chain is routed
+proc shift_spreads {core_windows apb_sinks allowance} {
+  set spreads {}
+  foreach side {max min} {
+    lassign [dict get $core_windows $side] core_low core_high
+    lassign [arrival_window $apb_sinks $side] apb_low apb_high
+    set shift [dict get $allowance $side]
+    lappend spreads [expr {max($core_high, $apb_high + $shift) - min($core_low, $apb_low + $shift)}]
+  }
+  return $spreads
 }
 
 # Balance the APB tree to the core tree in the mode now loaded (shift),
@@ -104,14 +117,25 @@ proc apb_overshoot {core_windows apb_sinks} {
 # corner those shrink to about half (HB4xp67: 0.51 of their slow delay),
 # and the wire-laden core tree only to about 0.75, so the APB registers
 # clocked 92.1 ps before the latest core register there (design review
-# DR-18). The chain is now sized on both corners: a cell is kept only if
-# it lowers the APB tree's overshoot of the core tree's window at the
-# worse corner (apb_overshoot) and, for all but the shortest type, leaves
+# DR-18). The chain is therefore sized on both corners.
+#
+# Runs r14 to r18 kept a cell while it lowered the APB window's overshoot
+# of the core window. Once inside, that measure falls as the APB window
+# nears either end, and in run r18 it left the APB tree at the core
+# tree's late end at the slow corner (APB 377.7 to 394.9 ps, core 322.7
+# to 392.7 ps on the flow's extraction), where the routed chain then
+# clocked it 21 ps later still and check-clocks read 92.2 ps of shift
+# skew (runs/r19_tree_fanout.rst, section 3). A cell is now kept while it
+# brings the middle of the APB window nearer the middle of the core
+# window at the worse corner (apb_offset), with each APB arrival taken
+# the corner's allowance later for the chain's wires (a list of the
+# slow and the fast corner's, in ps; zero where the chain's nets are
+# estimated with the rest), and, for all but the shortest type, leaves
 # the APB tree early there, so that the short cells finish the balance;
 # else it is taken out again, and the next, shorter type is tried. cells
 # lists the delay cells, longest first; at most max_cells are added in
 # all.
-proc balance_test_clock {core_mux apb_mux cells max_cells} {
+proc balance_test_clock {core_mux apb_mux cells max_cells {allowance {0 0}}} {
   set block [ord::get_db_block]
   set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
   foreach name [list $core_mux $apb_mux] {
@@ -122,6 +146,10 @@ proc balance_test_clock {core_mux apb_mux cells max_cells} {
   if {[llength $cells] == 0} {
     error "test_clock_balance: no delay cells"
   }
+  if {[llength $allowance] != 2} {
+    error "test_clock_balance: allowance '$allowance' is not a slow and a fast figure"
+  }
+  set allowance [dict create max [lindex $allowance 0] min [lindex $allowance 1]]
   set core_inst [$block findInst $core_mux]
   set apb_inst  [$block findInst $apb_mux]
   set core_sinks [clock_sinks_below [[$core_inst findITerm Y] getNet]]
@@ -130,9 +158,10 @@ proc balance_test_clock {core_mux apb_mux cells max_cells} {
   foreach side {max min} {
     dict set core_windows $side [arrival_window $core_sinks $side]
   }
-  lassign [apb_overshoot $core_windows $apb_sinks] overshoot way
-  puts [format "test_clock_balance: core tree %d flops, %.1f to %.1f ps late (slow), %.1f to %.1f ps early (fast); APB tree %d flops; overshoot %.1f ps, %s" \
-    [llength $core_sinks] {*}[dict get $core_windows max] {*}[dict get $core_windows min] [llength $apb_sinks] $overshoot $way]
+  lassign [apb_offset $core_windows $apb_sinks $allowance] offset way
+  puts [format "test_clock_balance: core tree %d flops, %.1f to %.1f ps late (slow), %.1f to %.1f ps early (fast); APB tree %d flops; allowance %.1f ps (slow), %.1f ps (fast); offset %.1f ps, %s" \
+    [llength $core_sinks] {*}[dict get $core_windows max] {*}[dict get $core_windows min] [llength $apb_sinks] \
+    [dict get $allowance max] [dict get $allowance min] $offset $way]
 
   set test_pin  [get_pins $apb_mux/B1]
   lassign [$apb_inst getLocation] x y
@@ -149,8 +178,8 @@ proc balance_test_clock {core_mux apb_mux cells max_cells} {
       set driver_net [get_nets -of_objects $test_pin]
       insert_buffer -buffer_cell $delay_cell -load_pins [list $test_pin] -location $location \
         -buffer_name test_clk_apb_delay_$added -net_name test_clk_apb_delay_net_$added
-      lassign [apb_overshoot $core_windows $apb_sinks] now now_way
-      if {$now >= $overshoot || ($delay_cell != $last && $now_way == "late")} {
+      lassign [apb_offset $core_windows $apb_sinks $allowance] now now_way
+      if {$now >= $offset || ($delay_cell != $last && $now_way == "late")} {
         # No gain: the cell is taken out and B1 joined to its input again.
         # insert_buffer appends a number to the names of the cell and the
         # net, so both are taken from the pin.
@@ -173,7 +202,7 @@ proc balance_test_clock {core_mux apb_mux cells max_cells} {
         }
         break
       }
-      set overshoot $now
+      set offset $now
       set way $now_way
       incr added
       incr of_type
@@ -187,6 +216,7 @@ proc balance_test_clock {core_mux apb_mux cells max_cells} {
     lassign [arrival_window $apb_sinks $side] low high
     puts [format "test_clock_balance: APB tree %.1f to %.1f ps at the %s corner" $low $high $corner]
   }
-  puts [format "test_clock_balance: %s, overshoot %.1f ps, %s" $used $overshoot $way]
+  puts [format "test_clock_balance: %s, offset %.1f ps, %s; with the allowance, the trees together spread %.1f ps (slow) and %.1f ps (fast)" \
+    $used $offset $way {*}[shift_spreads $core_windows $apb_sinks $allowance]]
   return $added
 }
