@@ -147,6 +147,27 @@ proc buffer_ports_without_buffer {cell skip} {
 # ------------------------------------------------------------------
 # Slew on the extracted wires
 # ------------------------------------------------------------------
+# The standard cells' default_max_transition, in ps, from the slow
+# corner's Liberty files; every file must give the same one, in ps
+proc liberty_max_transition {} {
+  set values {}
+  foreach file $::env(SS_CELL_LIBS) {
+    set text [exec zcat -f $file | grep -E {^\s*(time_unit|default_max_transition)\s*:}]
+    if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+      error "eco: $file gives no time unit of 1ps"
+    }
+    if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> value]} {
+      error "eco: $file gives no default_max_transition"
+    }
+    lappend values $value
+  }
+  set values [lsort -unique -real $values]
+  if {[llength $values] != 1} {
+    error "eco: the cell libraries give different transition limits: $values"
+  }
+  return [lindex $values 0]
+}
+
 # repair_design here sees no estimated parasitics (EST-0027) and judges
 # slew on the pins' loads alone, so a long routed net near the limit
 # passes it, and the detailed routing after the ECO, which routes the
@@ -163,24 +184,29 @@ proc split_slow_nets {cell margin} {
     error "eco: no cell $cell"
   }
   set report [file join $::env(REPORT_DIR) 8_eco_slew_margin.txt]
-  set out [open $report w]
-  # The limit of the block's worst slew check, the cells' Liberty limit
-  # (320 ps), in the SDC's time unit as the pins' slews are
-  set limit [sta::max_slew_check_limit]
-  if {![string is double -strict $limit] || $limit <= 0} {
-    error "eco: no slew limit in the timing views"
-  }
+  # The standard cells' Liberty limit (320 ps), judged at standard-cell
+  # pins only. Run r18 took sta::max_slew_check_limit, the limit of the
+  # block's worst slew check, which was a cell's 320 ps there; in run r19
+  # the worst check was the PLL's own 25 ps on ref_clk (a macro pin that
+  # check-clocks judges), and the step took 333,276 pins as near a 25 ps
+  # limit (runs/r19_tree_fanout.rst, section 5).
+  set limit [liberty_max_transition]
   set bound [expr {(1.0 - $margin / 100.0) * $limit}]
+  set out [open $report w]
   set nets [dict create]
   set pins 0
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] != "input"} {
       continue
     }
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
     incr pins
     set slew [get_property $pin slew_max]
     if {$slew > $bound} {
-      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      set sta_net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $sta_net] $sta_net
       puts $out [format "%-50s %8.1f, bound %.1f, limit %.1f" [get_full_name $pin] $slew $bound $limit]
     }
   }
@@ -191,12 +217,11 @@ proc split_slow_nets {cell margin} {
   set split 0
   set skipped {}
   foreach name [dict keys $nets] {
-    # The database keeps a bracket of a name escaped
-    set net [$block findNet $name]
-    if {$net == "NULL"} {
-      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$net == "NULL"} {
+    # The net is taken from its timing object: a name such as Yosys's
+    # u_rank.pivots$func$rtl/csi_rank.v:396$672.$result[1] is escaped
+    # otherwise in the database, and run r19 stopped on it
+    set net [sta::sta_to_db_net [dict get $nets $name]]
+    if {$net == "NULL" || $net == ""} {
       error "eco: no net $name in the database"
     }
     if {[$net getSigType] == "CLOCK" || [$net isSpecial]} {
@@ -241,7 +266,7 @@ proc split_slow_nets {cell margin} {
       get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }]
     set tag [regsub -all {[^A-Za-z0-9_]} $name _]
-    insert_buffer -buffer_cell $cell -net $name -load_pins $pins -location $location \
+    insert_buffer -buffer_cell $cell -net [dict get $nets $name] -load_pins $pins -location $location \
       -buffer_name slew_split_$tag -net_name slew_split_net_$tag
     incr split
   }
