@@ -147,8 +147,9 @@ proc buffer_ports_without_buffer {cell skip} {
 # ------------------------------------------------------------------
 # Slew on the extracted wires
 # ------------------------------------------------------------------
-# The standard cells' default_max_transition, in ps, from the slow
-# corner's Liberty files; every file must give the same one, in ps
+# The smallest default_max_transition of the slow corner's cell Liberty
+# files, in ps: 320 ps in all but the SIMPLE files, which give 4000 ps
+# (run r19's first try of this step stopped when it required one value)
 proc liberty_max_transition {} {
   set values {}
   foreach file $::env(SS_CELL_LIBS) {
@@ -162,9 +163,7 @@ proc liberty_max_transition {} {
     lappend values $value
   }
   set values [lsort -unique -real $values]
-  if {[llength $values] != 1} {
-    error "eco: the cell libraries give different transition limits: $values"
-  }
+  puts "eco: the cell libraries' default_max_transition: [join $values {, }] ps; the smallest is taken"
   return [lindex $values 0]
 }
 
@@ -184,7 +183,7 @@ proc split_slow_nets {cell margin} {
     error "eco: no cell $cell"
   }
   set report [file join $::env(REPORT_DIR) 8_eco_slew_margin.txt]
-  # The standard cells' Liberty limit (320 ps), judged at standard-cell
+  # The cells' smallest Liberty limit (320 ps), judged at standard-cell
   # pins only. Run r18 took sta::max_slew_check_limit, the limit of the
   # block's worst slew check, which was a cell's 320 ps there; in run r19
   # the worst check was the PLL's own 25 ps on ref_clk (a macro pin that
