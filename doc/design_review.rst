@@ -95,7 +95,7 @@ of writing, and section 2 gives the runs.
 ===== ======== ==================================== ====================================== ============================== ==========
 ID    Severity Failing case                         Fix                                    Covered by                     Status
 ===== ======== ==================================== ====================================== ============================== ==========
-DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  375 ps (r18)
+DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  362 ps (r19)
                reads 411 ps at SS against a budget  the tap net's 167 um and slew get a    routed, extracted layout
                of 335 ps; even all-M6 wiring reads  row of their own; M7 at 12.5 ohm/um,
                about 356 ps                         not half of M5
@@ -111,9 +111,10 @@ DR-17 high     Shift SDC held scan_en at the port,  The flow's shift timing and 
                edge and 80% of the registers were   select pins; resets held released      its rising edge
                untimed in the flow's shift repair   (specification, 4.3)
 DR-18 low-med  Shift balance holds at SS only: the  Lockup latch at each chain's crossing  ``check-clocks`` in shift at   open:
-               RVT delay cells leave the APB tree   between the trees; chain sized on      FF; ``check-scan``             92 ps SS,
-               68 ps early at FF                    both corners with SLVT cells                                          60 ps FF
-                                                    (603bd4e)                                                             (r18)
+               RVT delay cells leave the APB tree   between the trees; chain sized on      FF; ``check-scan``             92 ps SS
+               68 ps early at FF                    both corners with SLVT cells                                          (r18);
+                                                    (603bd4e); centred with a wire                                        63 ps SS
+                                                    allowance (01557b7)                                                   (r19)
 DR-19 high     The two PLL bumps, centred on the    Bump sites on the chip's bump grid     ``ir`` with feed points at     open
                PLL's straps, are 16 um pads 3.1 um  with the PLL straps carried to them    buildable sites
                apart; the PLL budget of 6 mV has
@@ -145,6 +146,15 @@ any of them), and the M9, M8 and via spacings against the kit's rules.
 
 2 Status of the covering runs
 =============================
+
+Run r19 (``runs/r19_tree_fanout.rst``) is not a full run: ``make signoff``
+in a fresh clone of commit 01557b7 stopped in the ECO stage, and the stages
+from the ECO on were run by hand at commit f709569 on its routed database,
+without the whole sign-off run. ``check-clocks`` on that layout reads func
+insertion 362.3 ps at SS and 299.3 ps at TT (DR-14 stays open), func skew
+62.6 and 59.7 ps (DR-16 passes), and shift skew 62.6 and 59.7 ps at SS and
+TT (DR-18 passes there, but no full run has confirmed it). The r18 status
+follows.
 
 Run r18 (``runs/r18_port_repairs.rst``) is ``make signoff`` in a fresh clone
 of commit ec6b680, with the RTL repairs of commit 4afa68f, the trunk rows of

@@ -450,8 +450,10 @@ not one of the views of section 1.
 Shift runs on ``test_clk``, with both resets held released and the port budgets
 of section 7. ``test_clk`` reaches the core registers through the core tree and
 the APB registers through the APB tree, and delay cells on the test input of
-the APB multiplexer balance the APB tree to the mean arrival of the core tree
-(Specification, section 6.1). The timing ECO sets that chain on the extracted
+the APB multiplexer balance the APB tree to the core tree (Specification,
+section 6.1); since commit 01557b7 the middle of the APB tree's arrivals is
+set to the middle of the core tree's, with an allowance for the routed
+chain's wires. The timing ECO sets that chain on the extracted
 wires: in run r14 two HB4xp67 and one HB1xp67 give 198.5 ps against a gap of
 198.4 ps between the trees' mean arrivals at SS. On its extracted layout, run
 r14 reads a shift skew of 66.4 ps at SS, 74.4 ps at TT and 97.7 ps at FF; the

@@ -346,11 +346,22 @@ regions on the placements of runs r15 and r16, 135 last-level buffers in
 all): in run
 r15 such a buffer stood 19.2 um from its loads' centre and clocked the
 latest registers, 16.2 ps after any other branch (runs/r16_shift_allowance.rst,
-section 6).
+section 6). A last-level region whose leaf drivers spread over more than
+40 um on its longer side is halved in the same way. Each halving gives the
+third-level buffer above it another load on a net that spans its region,
+and in run r18 the third-level buffers with five or six loads led every
+branch later than 357 ps at SS save one; so a third-level region whose last
+level would take more than four buffers is halved at its own level, and
+each half gets a third-level buffer and a last level of its own
+(runs/r19_tree_fanout.rst, section 2). Every leaf driver stays four buffers
+below the tap.
 
 The trunk's stages stand at fixed points (``TRUNK_POINTS``), each on a row
 whose lower rail is VDD, on the line from beside the clock multiplexer to the
-registers' centroid of runs r14 to r17. Each trunk net runs from its stage
+registers' centroid of runs r14 to r17. The clock stage sets the
+multiplexer against the first stage's west side and fixes it there: placed
+freely in run r18, it stood 9.6 um away, and the first stage's slower input
+edge put the level-1 buffers about 10 ps later at the clock stage. Each trunk net runs from its stage
 along M6 on that rail, at 0.160 um with 0.072 um spacing, and on to the next
 stage on M7 at minimum width; the grid moves that rail's stacks aside along
 the run (section 7). The tap net and the two upper tree levels are routed
@@ -389,6 +400,16 @@ HB4xp67 and one HB1xp67, with 766 hold buffers against r14's 1,801, and the
 routed, extracted layout reads shift skew 74.5 ps at SS, 61.1 ps at TT and
 60.2 ps at FF. The APB tree then arrives late at SS, where shift insertion
 rises from 385.8 to 392.4 ps.
+
+That overshoot measure falls as the APB window nears either end of the core
+window, and in run r18 it left the APB tree at the core tree's late end at
+SS; the ECO's routing of the chain, whose nets the shift step times without
+wires, then clocked it 21 ps later still (12.7 ps at FF), and shift skew
+read 92.2 ps at SS. Since commit 01557b7 a cell is kept while it brings
+the middle of the APB window nearer the middle of the core window at the
+worse corner, with the APB arrivals taken 21 ps later at SS and 13 ps later
+at FF in the ECO's step for the chain's wires
+(``TEST_CLOCK_ROUTE_ALLOWANCE_PS``; runs/r19_tree_fanout.rst, section 3).
 
 6.2 Budget
 ----------

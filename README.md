@@ -33,7 +33,31 @@ failed: slack 42 of 42 (func setup +14.0 ps SS, hold +5.8 ps FF), electrical
 13 of 13, IR VDD 1.85% and VSS 1.63%. Its project checks pass scan, reset and
 layout, the 0.160 um M6 trunk among them, and fail func insertion at SS
 (374.9 ps), shift insertion at SS (416.2 ps) and shift skew at SS (92.2 ps).
-The commits after ec6b680 change documents and records only.
+The commits after ec6b680 up to 0ab5c36 change documents and records only.
+
+Run r19 (`runs/r19_tree_fanout.rst`) carries the clock-tree and shift-balance
+changes of commit 01557b7 and the ECO slew-split repairs of commits cffd775
+and f709569. It is not a full run: `make THREADS=14 signoff` in a fresh clone
+of 01557b7 stopped in the ECO stage on a fault of the slew split, and the
+stages from the ECO on were then run by hand at f709569 on that clone's
+routed database. The whole `signoff run` has not been made on its layout;
+only `slack`, `clocks` and `electrical` were started on it, and had not
+ended when these figures were written. The figures it gives:
+
+| Figure at SS unless named | Limit | r18 (full run) | r19 (layout only) |
+|---|---|---|---|
+| Func insertion, SS and TT | 350 ps | 374.9 ps, 305.7 ps | 362.3 ps, 299.3 ps |
+| Func skew | 80 ps | 71.1 ps | 62.6 ps |
+| Shift insertion | 350 ps | 416.2 ps | 382.6 ps |
+| Shift skew, SS, TT, FF | 80 ps | 92.2, 63.5, 60.3 ps | 62.6, 59.7, 73.7 ps |
+| Flow's setup at SS, hold at FF | 0 | +14.0 ps, +5.8 ps | +10.9 ps, +6.6 ps |
+| `check-layout` (trunk, tracks, keep-out, SLVT, utilization) | pass | pass | pass |
+| Sign-off slack, clocks, electrical | pass | pass | not finished in this session |
+
+So r19's layout meets shift skew again and brings shift insertion under
+r17's 395.5 ps, but func insertion at SS (362.3 ps) is still later than the
+352.6 ps of r17, the most that a listed miss may read. A full `make signoff`
+of commit f709569 or later has still to be made.
 
 Release 1.0 is commit 070a1ac, built by run r14 (`runs/r14_release.rst`) on
 the RTL frozen at commit c68834b; it ended SIGNOFF PASS with clock insertion
@@ -92,15 +116,23 @@ derates and 40 ps setup and 10 ps hold uncertainty. The die is 367.200 x
 Open, with the cause of each in `signoff/pending` and the run record:
 - Clock insertion at SS: 374.9 ps in func and 416.2 ps in shift in r18, at
   `u_rank.u_gram.channel[416]_reg`; the best full run is r17 at 352.6 ps.
+  r19's layout reads 362.3 ps and 382.6 ps: the multiplexer beside the trunk
+  and the third-level halving took 12.6 ps off, and its latest registers hang
+  under a third-level half that still has six loads (r19 record, sections 4
+  and 6).
   Earlier full runs read 363.2 (r09), 378.4, 424.9, 364.6, 369.0, 367.7 and
   367.5 ps (r10 to r16). Ten tree shapes at the clock stage, upsizing the
   latest gates on extracted wires (later in every round), the wide trunk (no
   extracted gain, r18) and the lower levels on M6 and M7 (353.4 ps routed)
   did not close it (r17 record, sections 5 to 8; DR-14).
 - Shift skew at SS: 92.2 ps in r18 against 80 ps (r16 76.2 ps, r17 77.9 ps).
-  The ECO's shift step puts the APB tree at the core tree's late end, and the
+  The ECO's shift step put the APB tree at the core tree's late end, and the
   core tree's spread grew from 50.9 to 71.1 ps in r18 (r18 record, section 4;
-  DR-18).
+  DR-18). Commit 01557b7 centres the APB tree on the core tree with an
+  allowance for the chain's routed wires; r19's layout reads 62.6 ps, but no
+  full run has passed it yet.
+- The slew split of the ECO stopped r19 (r19 record, section 5); it is
+  mended in commits cffd775 and f709569 and ran once, by hand, on r19.
 
 Known weaknesses:
 - Mutant 8, the CORDIC normalization constant, survives: it changes no output
