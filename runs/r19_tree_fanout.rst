@@ -306,8 +306,11 @@ the clk_core_1_0_0 half of section 4.
 
 ``signoff run signoff/pinedale_csi.toml --only slack,clocks,electrical -j 6``
 with its own output folder was started on the final database in the clone
-at 19:57 UTC and had not ended when the session had to land its work; its
-verdict is not known.
+at 19:57 UTC. By 20:36 UTC it had printed ``PASS slack 42 of 42 items
+passed`` (1,538 s) and ``PASS electrical 13 of 13 items passed`` (1,537 s);
+``clocks`` had not ended when the session had to land its work, and the
+run's slack figures, printed at its end, are not known. This is no
+sign-off: the other checks were not run on this layout.
 
 7 What remains
 ==============

@@ -41,7 +41,7 @@ and f709569. It is not a full run: `make THREADS=14 signoff` in a fresh clone
 of 01557b7 stopped in the ECO stage on a fault of the slew split, and the
 stages from the ECO on were then run by hand at f709569 on that clone's
 routed database. The whole `signoff run` has not been made on its layout;
-only `slack`, `clocks` and `electrical` were started on it, and had not
+only `slack`, `clocks` and `electrical` were run on it, and `clocks` had not
 ended when these figures were written. The figures it gives:
 
 | Figure at SS unless named | Limit | r18 (full run) | r19 (layout only) |
@@ -52,7 +52,7 @@ ended when these figures were written. The figures it gives:
 | Shift skew, SS, TT, FF | 80 ps | 92.2, 63.5, 60.3 ps | 62.6, 59.7, 73.7 ps |
 | Flow's setup at SS, hold at FF | 0 | +14.0 ps, +5.8 ps | +10.9 ps, +6.6 ps |
 | `check-layout` (trunk, tracks, keep-out, SLVT, utilization) | pass | pass | pass |
-| Sign-off slack, clocks, electrical | pass | pass | not finished in this session |
+| Sign-off slack, electrical, clocks (`--only`, own folder) | pass | pass | slack 42 of 42 items, electrical 13 of 13; clocks had not ended |
 
 So r19's layout meets shift skew again and brings shift insertion under
 r17's 395.5 ps, but func insertion at SS (362.3 ps) is still later than the
