@@ -325,3 +325,19 @@ sign-off: the other checks were not run on this layout.
 * ``flow/eco_cells.tcl`` is also an input of the clock stage's content
   stamp, so a change to the ECO's procedures runs the clock stage and every
   stage after it again.
+
+8 Other runs of this record's session
+=====================================
+
+Besides the runs of sections 2 to 6:
+
+* The first start of section 4's routed trial (commit 01557b7's region rules
+  without the multiplexer's placement, on r18's placed databases, fourteen
+  threads) was stopped in global routing, after its clock stage (setup
+  -0.1 ps at SS, hold -5.6 ps at FF), when section 2's multiplexer finding
+  came in; the trial of section 4 was then started again with both changes.
+  It gave no routed figure.
+* Local CI, ``.ci/run`` with an empty HOME in a fresh clone: commit 01557b7
+  passed in 784 s (beside r19, at low priority), and commit 9c7345c, which
+  adds the slew-split repairs of cffd775 and f709569 and this record's first
+  text, passed in 762 s. Neither runs the ECO stage.
