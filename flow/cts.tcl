@@ -456,21 +456,89 @@ foreach name [concat ref_clk_pll_buf ref_clk_port_buf core_clk_out_buf $::env(CO
 # ------------------------------------------------------------------
 # Levels of buffers above the leaf drivers, built from the top down:
 # each level splits the leaf drivers of its region into as many parts
-# as it has ways, by halving the longer side at the median, and puts a
-# buffer at the centre of each part. Every leaf driver is then the same
-# number of levels below the root, and each level's wires are about
-# half as long as the level's above.
+# as it has ways, by halving the longer side, and puts a buffer at the
+# centre of each part. Every leaf driver is then the same number of
+# levels below the root, and each level's wires are about half as long
+# as the level's above.
+#
+# A side is halved at the median, unless a memory stands across the
+# part as a wall: a macro that lies between the part's leaf drivers
+# along either side and covers at least half of the part's extent
+# across it. The part is then cut at that memory, if each side
+# keeps at least a quarter of the leaf drivers, so that no buffer
+# drives loads on both sides of it. In run r19 the latest branches
+# hung under third-level buffers whose loads lay on both sides of a
+# channel-store memory: clk_core_1_0_0 west of antenna 2's bank 0 and
+# three of its loads in the channel east of it, whose net climbed over
+# the memory and reached them 23 to 26 ps after the buffer's output
+# with 75 to 81 ps of slew at SS, and clk_core_1_3_4 on both sides of
+# antenna 1's bank 2 (runs/r20_memory_walls.rst, section 2).
+set walls {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend walls [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# The best cut of a part at a wall across either axis (1 for x, 2 for
+# y), as {axis index} into the part sorted along that axis, or empty
+proc wall_cut {part} {
+  set count [llength $part]
+  set best ""
+  set best_balance 0
+  foreach axis {1 2} {
+    set sorted [lsort -integer -index $axis $part]
+    set along  [lmap point $sorted {lindex $point $axis}]
+    set across [lmap point $sorted {lindex $point [expr {3 - $axis}]}]
+    set low  [lindex $along 0]
+    set high [lindex $along end]
+    set across_low  [tcl::mathfunc::min {*}$across]
+    set across_high [tcl::mathfunc::max {*}$across]
+    foreach wall $::walls {
+      lassign $wall x0 y0 x1 y1
+      if {$axis == 1} {
+        lassign [list $x0 $x1 $y0 $y1] start end cross_start cross_end
+      } else {
+        lassign [list $y0 $y1 $x0 $x1] start end cross_start cross_end
+      }
+      if {$start <= $low || $end >= $high} {
+        continue
+      }
+      set cover [expr {min($cross_end, $across_high) - max($cross_start, $across_low)}]
+      if {$cover < 0.5 * ($across_high - $across_low)} {
+        continue
+      }
+      set middle [expr {($start + $end) / 2}]
+      set before [expr {[lsearch -integer -sorted -bisect $along $middle] + 1}]
+      set balance [expr {min($before, $count - $before)}]
+      if {4 * $balance >= $count && $balance > $best_balance} {
+        set best [list $axis $before]
+        set best_balance $balance
+      }
+    }
+  }
+  return $best
+}
+
 proc split_parts {points ways} {
   set parts [list $points]
   while {[llength $parts] < $ways} {
     set next {}
     foreach part $parts {
-      set xs [lmap point $part {lindex $point 1}]
-      set ys [lmap point $part {lindex $point 2}]
-      set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-      set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $part]
-      set half [expr {[llength $sorted] / 2}]
+      set cut [wall_cut $part]
+      if {$cut != ""} {
+        lassign $cut axis half
+        incr ::wall_cuts
+      } else {
+        set xs [lmap point $part {lindex $point 1}]
+        set ys [lmap point $part {lindex $point 2}]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set half [expr {[llength $part] / 2}]
+      }
+      set sorted [lsort -integer -index $axis $part]
       lappend next [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
     }
     set parts $next
@@ -629,6 +697,15 @@ proc nearest_pair_spot {x y cell} {
 # among the latest branches on the routed, extracted layout: their
 # buffers drove 10 to 21 leaf drivers over wires of up to 19.5 ps at SS
 # (runs/r19_tree_fanout.rst, section 2).
+#
+# A cut at a memory (split_parts) leaves the two sides unequal, so a
+# part of the last level with more leaf drivers than an even split
+# gives it (the leaf drivers over the number of last-level parts that
+# the levels' ways make) is halved as well. In the routed trial of the
+# memory cuts on run r19's placement, last-level buffers with 22 to 29
+# leaf drivers clocked their inputs 18.5 to 28.7 ps after their
+# outputs, against about 15 ps with 20 or 21, and held the latest
+# registers (runs/r20_memory_walls.rst, section 3).
 proc part_span {part} {
   set xs [lmap point $part {lindex $point 1}]
   set ys [lmap point $part {lindex $point 2}]
@@ -646,6 +723,9 @@ proc last_level_parts {points ways} {
       set parts [concat $parts [split_parts $part 2]]
     } elseif {[llength $part] > 1 && [part_span $part] > $span_limit} {
       incr ::split_wide
+      set parts [concat $parts [split_parts $part 2]]
+    } elseif {[llength $part] > $::even_share} {
+      incr ::split_loaded
       set parts [concat $parts [split_parts $part 2]]
     } else {
       lappend parts $part
@@ -669,9 +749,13 @@ proc crowded_parts {parts ways} {
   foreach part $parts {
     set memory $::split_over_memory
     set wide $::split_wide
+    set cuts $::wall_cuts
+    set loaded $::split_loaded
     set count [llength [last_level_parts $part $ways]]
     set ::split_over_memory $memory
     set ::split_wide $wide
+    set ::wall_cuts $cuts
+    set ::split_loaded $loaded
     if {[llength $part] > 1 && $count > $ways} {
       incr ::split_crowded
       set result [concat $result [split_parts $part 2]]
@@ -719,14 +803,21 @@ proc build_tree {root_net prefix levels} {
     }
   }
   set ::tree_buffers 0
+  set share [llength $points]
+  foreach {ways cell} $levels {
+    set share [expr {$share / double($ways)}]
+  }
+  set ::even_share [expr {int(ceil($share))}]
+  set ::split_loaded 0
   set ::split_over_memory 0
   set ::split_wide 0
   set ::split_crowded 0
+  set ::wall_cuts 0
   set ::far_from_spots 0
   set ::left_channels 0
   set ::off_rows 0
   tree_level $root_net $points $levels $prefix
-  puts "cts: $prefix tree of $::tree_buffers buffers over [llength $points] leaf drivers, $::split_over_memory last-level parts halved at a memory, $::split_wide halved over $::env(LAST_LEVEL_SPAN) um, $::split_crowded parts above them halved, $::far_from_spots beyond $::env(QUIET_SPOT_RANGE) um of a quiet spot, $::left_channels of them moved out of a segment with no strap pair, $::off_rows centred over a memory"
+  puts "cts: $prefix tree of $::tree_buffers buffers over [llength $points] leaf drivers, $::split_over_memory last-level parts halved at a memory, $::split_wide halved over $::env(LAST_LEVEL_SPAN) um, $::split_loaded halved over $::even_share leaf drivers, $::split_crowded parts above them halved, $::wall_cuts cuts at a memory, $::far_from_spots beyond $::env(QUIET_SPOT_RANGE) um of a quiet spot, $::left_channels of them moved out of a segment with no strap pair, $::off_rows centred over a memory"
 }
 
 build_tree $tap_net core $::env(TREE_LEVELS)
