@@ -95,26 +95,26 @@ of writing, and section 2 gives the runs.
 ===== ======== ==================================== ====================================== ============================== ==========
 ID    Severity Failing case                         Fix                                    Covered by                     Status
 ===== ======== ==================================== ====================================== ============================== ==========
-DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  362 ps (r19)
+DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  355 ps (r20)
                reads 411 ps at SS against a budget  the tap net's 167 um and slew get a    routed, extracted layout
                of 335 ps; even all-M6 wiring reads  row of their own; M7 at 12.5 ohm/um,
                about 356 ps                         not half of M5
 DR-15 high     A 0.160 um M6 trunk cannot pass the  Trunk stages at fixed points on VDD    ``check-layout`` trunk item    passes
-               grid's stack pads: 0.238 um between  rails; along each M6 run the grid      (M6 width 0.160 um); ``make    (r18)
+               grid's stack pads: 0.238 um between  rails; along each M6 run the grid      (M6 width 0.160 um); ``make    (r20)
                the nets' bars, 0.304 um needed      moves the rail's stack middles half    ir``
                                                     a row up (specification, 7)
-DR-16 med-high Skew 85 ps at SS: tap halves 17.5    Leaf loads and level wire lengths      ``check-clocks`` skew at SS    71 ps,
+DR-16 med-high Skew 85 ps at SS: tap halves 17.5    Leaf loads and level wire lengths      ``check-clocks`` skew at SS    55 ps,
                ps apart, level wires 9 to 65 um,    to balance; a one-register gate clone
-               one-register clones 33 ps early      is the early end                                                      passes (r18)
+               one-register clones 33 ps early      is the early end                                                      passes (r20)
 DR-17 high     Shift SDC held scan_en at the port,  The flow's shift timing and the clock  ``check-clocks`` in shift:     fixed in
                so the clock gates passed no rising  check hold it at the scan flops'       every register measured on     the flow
                edge and 80% of the registers were   select pins; resets held released      its rising edge
                untimed in the flow's shift repair   (specification, 4.3)
-DR-18 low-med  Shift balance holds at SS only: the  Lockup latch at each chain's crossing  ``check-clocks`` in shift at   open:
-               RVT delay cells leave the APB tree   between the trees; chain sized on      FF; ``check-scan``             92 ps SS
-               68 ps early at FF                    both corners with SLVT cells                                          (r18);
-                                                    (603bd4e); centred with a wire                                        63 ps SS
-                                                    allowance (01557b7)                                                   (r19)
+DR-18 low-med  Shift balance holds at SS only: the  Lockup latch at each chain's crossing  ``check-clocks`` in shift at   passes:
+               RVT delay cells leave the APB tree   between the trees; chain sized on      FF; ``check-scan``             55 ps SS,
+               68 ps early at FF                    both corners with SLVT cells                                          61 ps FF
+                                                    (603bd4e); centred with a wire                                        (r20)
+                                                    allowance (01557b7)
 DR-19 high     The two PLL bumps, centred on the    Bump sites on the chip's bump grid     ``ir`` with feed points at     open
                PLL's straps, are 16 um pads 3.1 um  with the PLL straps carried to them    buildable sites
                apart; the PLL budget of 6 mV has
@@ -146,6 +146,16 @@ any of them), and the M9, M8 and via spacings against the kit's rules.
 
 2 Status of the covering runs
 =============================
+
+Run r20 (``runs/r20_memory_walls.rst``) is ``make signoff`` in a fresh clone
+of commit e350092, which cuts the tree's regions at a memory that stands
+across them. Its whole sign-off run passes (IR VDD 1.85% at a channel-store
+memory, DR-20; VSS 1.81% at clk_core_1_0_2_0, DR-13), and ``check-layout``
+passes the trunk (3 nets, 3 M6 segments at 0.160 um, none narrower, DR-15).
+``check-clocks`` reads func insertion 355.0 ps at SS, 287.4 ps at TT and
+254.9 ps at FF (DR-14 stays open, 2.4 ps over r17's 352.6 ps), func skew
+54.5, 47.6 and 46.0 ps (DR-16 passes), and shift skew 54.5, 47.6 and 60.8 ps
+at SS, TT and FF (DR-18 passes). The r19 status follows.
 
 Run r19 (``runs/r19_tree_fanout.rst``) is not a full run: ``make signoff``
 in a fresh clone of commit 01557b7 stopped in the ECO stage, and the stages

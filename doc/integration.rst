@@ -101,11 +101,13 @@ Release 1.0 predates the RTL repairs of commit 4afa68f and the PLL enable
 views of commit ec6b680. The views of run r18 (commit ec6b680), built and
 checked the same way in its clone, pass with 576 slacks a corner within
 2.0 ps, the two new ones for ``apb_pready``, which now leaves a register
-(Run r18 record, section 7). The design is not signed off, and no release has
-been made from r18.
+(Run r18 record, section 7). The views of run r20 (commit e350092), built and
+checked the same way in its clone, pass with 576 slacks a corner within 2.0
+ps (Run r20 record, section 4). The design is not signed off as a whole, and
+no release has been made from r18 or r20.
 
-The models place the ``core_clk_out`` edge 94.6 to 103.7 ps after the PLL pin
-at SS, 77.7 to 84.6 ps at TT and 68.7 to 74.7 ps at FF.
+The models of run r20 place the ``core_clk_out`` edge 95.6 to 104.7 ps after
+the PLL pin at SS, 78.3 to 85.2 ps at TT and 69.0 to 74.9 ps at FF.
 
 2 Placement and orientation
 ===========================

@@ -353,8 +353,16 @@ and in run r18 the third-level buffers with five or six loads led every
 branch later than 357 ps at SS save one; so a third-level region whose last
 level would take more than four buffers is halved at its own level, and
 each half gets a third-level buffer and a last level of its own
-(runs/r19_tree_fanout.rst, section 2). Every leaf driver stays four buffers
-below the tap.
+(runs/r19_tree_fanout.rst, section 2). A region that a memory crosses as a
+wall (a macro between its leaf drivers along either side, over at least half
+of the region's extent across it) is cut at that memory instead of at the
+median, when each side keeps a quarter of the leaf drivers: in run r19 the
+latest branches hung under third-level buffers whose nets climbed over a
+channel-store memory to loads on its far side (runs/r20_memory_walls.rst,
+section 2). Since such cuts are unequal, a last-level region with more leaf
+drivers than an even split gives (21 of 2,604 over 128 regions) is halved
+as well (section 3 there). Every leaf driver stays four buffers below the
+tap.
 
 The trunk's stages stand at fixed points (``TRUNK_POINTS``), each on a row
 whose lower rail is VDD, on the line from beside the clock multiplexer to the

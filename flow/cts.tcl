@@ -702,10 +702,12 @@ proc nearest_pair_spot {x y cell} {
 # part of the last level with more leaf drivers than an even split
 # gives it (the leaf drivers over the number of last-level parts that
 # the levels' ways make) is halved as well. In the routed trial of the
-# memory cuts on run r19's placement, last-level buffers with 22 to 29
-# leaf drivers clocked their inputs 18.5 to 28.7 ps after their
-# outputs, against about 15 ps with 20 or 21, and held the latest
-# registers (runs/r20_memory_walls.rst, section 3).
+# memory cuts on run r19's placement, ten last-level buffers drove 22
+# to 30 leaf drivers, where median splits give at most 21, and the
+# three latest branches hung under three of them (22 to 29 leaf
+# drivers), whose leaf drivers' inputs came 18.5 to 28.7 ps after the
+# buffer's output, against at most 16.3 ps under the buffers with 20
+# or 21 (runs/r20_memory_walls.rst, section 3).
 proc part_span {part} {
   set xs [lmap point $part {lindex $point 1}]
   set ys [lmap point $part {lindex $point 2}]
