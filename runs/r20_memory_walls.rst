@@ -92,8 +92,9 @@ and read with ``checks/check_clocks.tcl`` in func at SS on ``8_route.odb``
 (before the ECO stages, extracted by the check). r19's tree on the same
 placement read 361.4 ps in the routed trial of the r19 record, section 4.
 
-Memory cuts alone (the cut of commit e350092 without its last-level share
-rule), fourteen threads: the tree took 216 buffers (227 in r19), with 10
+Memory cuts alone (the flow of commit c39d88e with the cut of commit e350092
+but without its last-level share rule, run from the working tree before
+that commit), fourteen threads: the tree took 216 buffers (227 in r19), with 10
 cuts at a memory. Stage times: tree 22 s, shift 213 s, repair 384 s, global
 routing 437 s (no overflow, 18.21% of resources), detailed routing 1,857 s at
 26.2 GB with no violation left.
@@ -125,8 +126,8 @@ count and 10 third-level parts halved above them, and at most 21 leaf
 drivers under a last-level buffer. That tree was not routed as a trial; run
 r20 routes it (section 4).
 
-Third-level nets on M6 and M7: r19's tree, with its third-level nets added
-to ``UPPER_CLOCK_NETS`` so that they take the upper levels' double spacing
+Third-level nets on M6 and M7: r19's tree (the flow of commit c39d88e), with
+its third-level nets added to ``UPPER_CLOCK_NETS`` on make's command line so that they take the upper levels' double spacing
 and global-routing guides on M6 and M7 (52 nets on the rule against 11),
 eight threads at a lower priority beside the memory-cut trial.
 Stage times: tree 21 s,
@@ -234,8 +235,10 @@ ps stated before, which a listed miss may not exceed.
 * Func insertion at SS: 355.0 ps against r17's 352.6 ps and the 350 ps
   limit. The routed trial of section 3 with the third-level nets on M6 and
   M7 read 351.7 ps before the ECO stages on r19's tree; the same routing on
-  the tree of commit e350092 (a routed trial on r20's placed databases, six
-  threads at a lower priority beside r20, from the clock stage to detailed
+  the tree of commit e350092 (the flow of e350092 with the same
+  ``UPPER_CLOCK_NETS`` on make's command line; a routed trial on r20's
+  placed databases, six threads at a lower priority beside r20, from the
+  clock stage to detailed
   routing: global routing setup -0.0 ps at SS and hold -13.5 ps at FF,
   detailed routing 4,839 s with no violation left) read 358.6 ps at
   ``u_despreader.wr_data[348]_reg``, skew 59.7 ps, memories 343.5 ps, 4.0 ps
@@ -246,3 +249,44 @@ ps stated before, which a listed miss may not exceed.
   right half's second-level buffers at five or six loads; the next change to
   judge on a routed trial is a tap that balances the two first-level nets,
   or r19's tree with the third level on M6 and M7 as a full run.
+
+6 Other runs of this record's session
+=====================================
+
+Besides the runs of sections 2 to 5, these were made and decided something;
+none of them is a full run, and their scripts were not kept in the
+repository.
+
+* The clock stage alone (``flow/cts.tcl`` with ``make tcl``, 22 s) on a copy
+  of r19's placement, for each form of the cut, read with the clock stage's
+  estimate (placement wires, clock wires as M5) in OpenSTA at SS in func,
+  latest register under each last-level buffer:
+
+  ========================================= ======= ====== ====== ======= =======
+  Clock stage on r19's placement            Buffers Median 90%    97%     Latest
+  ========================================= ======= ====== ====== ======= =======
+  r19's tree (commit 01557b7's rules)       227     377.8  389.5  398.7   414.4
+  Cut along the longer side only            205     377.6  391.4  403.4   407.9
+  Cut along either side (the routed trial   216     377.6  395.0  400.5   403.6
+  of section 3)
+  Commit e350092 (with the share rule)      228     377.8  392.7  397.1   403.6
+  ========================================= ======= ====== ====== ======= =======
+
+  With the cut along the longer side only, clk_core_1_0_0 still drove loads
+  on both sides of antenna 2's bank 0 (at x = 181.2, 196.1 and 241.1 um) and
+  clk_core_1_3_4 on both sides of antenna 1's bank 2, since those regions
+  were halved along their other side; so the cut looks along either side.
+  The share rule left at most 21 leaf drivers under a last-level buffer (30
+  without it). The estimate does not see a net's climb over a memory, and
+  was used for the tree's shape only.
+* Global-route estimates: ``global_route`` as the flow's global-routing stage
+  runs it, with ``estimate_parasitics -global_routing``, on r19's clock-stage
+  databases, to judge trees without detailed routing. On r19's
+  ``6_cts.odb`` the latest register read 436.8 ps, under clk_core_1_0_0; on
+  r19's ``6_1_tree.odb`` 433.0 ps, under clk_core_1_3_4, with
+  clk_core_1_0_0's branch at 419.0 ps; on the memory cut's ``6_1_tree.odb``
+  434.9 ps. The routed trials read 361.4 and 358.5 ps for those two trees, in
+  the other order, so global-route estimates were not used to choose.
+* Local CI, ``.ci/run`` with an empty HOME in a fresh clone of commit
+  fc9f612 (this record's first text): passed in 748 s. It does not run the
+  clock stage.
