@@ -191,10 +191,12 @@ $(BUILD_DIR)/7_grt.odb: $(BUILD_DIR)/7_grt.sum
 $(BUILD_DIR)/8_route.sum: $(BUILD_DIR)/7_grt.odb $(FLOW_DIR)/route.tcl FORCE
 	$(call stamp,$(BUILD_DIR)/7_grt.odb $(FLOW_DIR)/route.tcl $(FLOW_COMMON),$(ROUTE_VARS))
 
-# Detailed routing of the flat block holds a batch of up to 1,024 router
-# workers at once, each with its own routing grid: about 50 GB on this
-# design. A machine without that much memory and swap stops here at once
-# rather than in the kernel's out-of-memory killer an hour later.
+# Detailed routing of the flat block holds a batch of router workers at
+# once, each with its own routing grid. On fourteen threads the routing
+# of runs r13 to r20 and their ECO routing peaked at 26.6 GB at most
+# (flow/settings.mk, ROUTE_MEMORY_GB). A machine with less memory and
+# swap than the guard asks for stops here at once rather than in the
+# kernel's out-of-memory killer an hour later.
 define memory_guard
 	@awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {if (kb < $(ROUTE_MEMORY_GB) * 1048576) {printf "route: this stage needs $(ROUTE_MEMORY_GB) GB of memory and swap, the machine has %.0f GB\n", kb / 1048576; exit 1}}' /proc/meminfo
 endef

@@ -232,8 +232,11 @@ TEST_CLOCK_ROUTE_ALLOWANCE_PS = 21 13
 # are the clock tree's
 PORT_BUFFER_CELL   = BUFx4_ASAP7_75t_R
 PORT_BUFFER_SKIP   = apb_pclk test_clk ref_clk
-# Memory and swap that detailed routing and the ECO need (Makefile guard)
-ROUTE_MEMORY_GB    = 64
+# Memory and swap that detailed routing and the ECO ask for before they
+# start (Makefile guard): the largest peak of the routing and ECO stages
+# of runs r13 to r20, 26.6 GB on fourteen threads (the runs' records),
+# and a fifth more. It fits a machine of 48 GiB with no swap.
+ROUTE_MEMORY_GB    = 32
 
 # ------------------------------------------------------------------
 # Final

@@ -166,7 +166,8 @@ The tools the project needs are the machine's `signoff` command, Yosys,
 OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with NumPy, GNU make,
 GNU time and, for the pictures only, ImageMagick; the ASAP7 kit is read from
 `$FLOW_HOME/platforms/asap7`. Detailed routing needs up to 27 GB; the Makefile
-asks for 64 GB of memory and swap before it starts that stage.
+asks for 32 GB of memory and swap before it starts that stage, so a machine
+of 48 GiB needs no swap.
 
 The test command, which CI runs, is:
 
