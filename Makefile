@@ -79,7 +79,7 @@ CTS_VARS      = CLOCK_WIRE_LAYER CORE_CLOCK_MUX APB_CLOCK_MUX REF_BUFFER TRUNK_S
 .DEFAULT_GOAL := flow
 .DELETE_ON_ERROR:
 .PHONY: synth scan floorplan pdn place cts grt route eco eco_vt final gds sources outline flow tcl sh check-floorplan \
-        check-scan check-reset check-clocks check-layout signoff test early picture layout-picture model cases clean-flow views FORCE
+        check-scan check-reset check-clocks check-layout signoff test early picture layout-picture model rotation-units cases clean-flow views FORCE
 FORCE:
 
 synth:     $(BUILD_DIR)/1_synth.v
@@ -338,6 +338,11 @@ layout-picture: $(BUILD_DIR)/9_final.odb
 
 model:
 	python3 model/test_model.py
+
+# The bench's runs on the RTL with two rotation units, which the sign-off
+# bench, held to the top's default, does not simulate
+rotation-units:
+	python3 tb/rotation_units.py --units 2
 
 cases:
 	python3 model/gen_cases.py

@@ -280,3 +280,35 @@ at least 2^18, which keeps the CORDIC's precision. A simulation of
 csi_trs_cordic with the change, over all 256 combinations of such sums in the
 two lanes, gives the same phases as the design. The mutant therefore stays a
 survivor within the bars.
+
+7 Two rotation units
+====================
+
+The top's default is one rotation unit (specification, section 9), and the
+sign-off bench may not override a parameter, so the sign-off bench, coverage
+and mutants never simulate the two-unit branches of the rank engine
+(``TWO_UNITS`` in ``csi_rank`` and ``csi_jacobi_cross``). ``make
+rotation-units`` (``tb/rotation_units.py --units 2``) copies
+``rtl/pinedale_csi.v`` into ``build/rotation_units/2/`` with ROTATION_UNITS
+set to 2, builds the same bench, cases and models with Verilator, and runs
+every entry of the bench's plusargs in ``design.json``. Each run must end
+BENCH PASS with no BENCH FAIL, assertion or error, and the workload run's
+figures must read 2 rotation units from CAPABILITY and an RB within the
+budget of 40 + 560 / ROTATION_UNITS cycles (specification, section 3.1). The
+cases hold for either unit count, since the rank words are judged against the
+model's eigenvalues with a tolerance (Section 2.3). CI runs it after the
+model's self-check. On the RTL of commit 4afa68f, unchanged since, it passes
+all ten runs, with rb_cycles 277 against the budget of 320 (553 of 600 with
+``--units 1``).
+
+The sign-off command's ``faults`` check plants one fault for it
+(``[[fault]]`` in ``signoff/pinedale_csi.toml``,
+``tests/faults/jacobi_cross_negate1.patch``): line 214 of
+``rtl/csi_jacobi_cross.v`` loses ``negate1 = pair_turns;``, so a cross term
+of the two-unit round keeps the gain's sign where the rotation turns it. The
+sign-off bench passes with it; ``tb/rotation_units.py`` fails all ten runs,
+the first at the workload's rank record 0 with lambda_1 off by 3.3e8 against
+a tolerance of 3.5e5. ``signoff run --only faults`` passed that item in 39 s.
+
+The two-unit build has no coverage or mutant measure of its own: its branches
+are held only by these ten runs and the one planted fault.

@@ -115,3 +115,16 @@ reason = "every register is 32 bits wide and the byte offset apb_paddr[1:0] is i
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the APB clock tree to the core tree, open while their clock is low, so that the skew between the trees costs no shift bit (specification, section 4.3)"
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# The sign-off bench builds the top with its default of one rotation
+# unit, so only the bench run of tb/rotation_units.py simulates the
+# two-unit branches of the rank engine
+[[fault]]
+name    = "two_unit_cross_sign"
+patch   = "tests/faults/jacobi_cross_negate1.patch"
+command = "python3 tb/rotation_units.py --units 2"
+says    = "rotation_units: FAIL with ROTATION_UNITS = 2"

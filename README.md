@@ -127,6 +127,10 @@ Open, with the cause of each in `signoff/pending` and the run record:
   DR-14).
 
 Known weaknesses:
+- The sign-off bench, coverage and mutants simulate only the top's default
+  of one rotation unit. The two-unit branches of the rank engine are held by
+  the ten bench runs of `make rotation-units` and one planted fault
+  (`doc/verification.rst`, section 7), with no coverage or mutant measure.
 - Mutant 8, the CORDIC normalization constant, survives: it changes no output
   for any input (`doc/verification.rst`, section 6).
 - The two PLL supply bumps overlap where the flow places them (DR-19), and the
@@ -183,11 +187,12 @@ The test command, which CI runs, is:
 | `make check-floorplan`, `make early`, `make ir` | checks of the placed database |
 | `make sources` | the bump feed points, written to `signoff/pinedale_csi.sources.toml` |
 | `make model`, `make cases` | the reference model's self-checks and the test cases it generates |
+| `make rotation-units` | the bench's runs on the RTL with two rotation units (`doc/verification.rst`, section 7) |
 
 `THREADS` sets the cores of every stage (default 4); the router's results
 depend on it, and runs r14 to r20 used 14. `.ci/run` installs the Debian packages it
-uses and runs the model check, the test command (beside synthesis and
-placement), the RTL view of the reset check, `make place`, `make
+uses and runs the model check, the bench's runs with two rotation units, the
+test command (beside synthesis and placement), the RTL view of the reset check, `make place`, `make
 check-floorplan` and `make early`.
 
 ## Documents
