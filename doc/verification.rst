@@ -308,7 +308,7 @@ The sign-off command's ``faults`` check plants one fault for it
 of the two-unit round keeps the gain's sign where the rotation turns it. The
 sign-off bench passes with it; ``tb/rotation_units.py`` fails all ten runs,
 the first at the workload's rank record 0 with lambda_1 off by 3.3e8 against
-a tolerance of 3.5e5. ``signoff run --only faults`` passed that item in 39 s.
+a tolerance of 3.5e5. ``signoff run --only faults`` passed that item in 41 s.
 
 The two-unit build has no coverage or mutant measure of its own: its branches
 are held only by these ten runs and the one planted fault.

@@ -19,13 +19,21 @@ TRS-store macros in rows along the north and south edges.
 
 ## Status
 
-The design is not signed off as a whole. Run r20 ended **SIGNOFF PASS**,
-but its project checks fail clock insertion at SS (func 355.0 ps, shift
-374.8 ps, limit 350 ps), so no run has yet given SIGNOFF PASS with every
-project check passing.
+The design is not signed off as a whole. Runs r20 and r21 ended **SIGNOFF
+PASS**, but their project checks fail clock insertion at SS (func 355.0 ps,
+shift 374.8 ps, limit 350 ps), so no run has yet given SIGNOFF PASS with
+every project check passing.
 
-The latest full run is r20 (`runs/r20_memory_walls.rst`): `make THREADS=14
-signoff` in a fresh clone of commit e350092, with an empty HOME. It carries
+The latest full run is r21 (`runs/r21_no_swap.rst`): `make THREADS=14
+signoff` in a fresh clone of commit fa31a17, with an empty HOME, on a
+machine with 47 GB of memory and no swap. Commit fa31a17 changes only the
+memory that the flow asks for before detailed routing and the ECO (32 GB),
+so r21 ran r20's stages; it took 12,302 s, peaked at 26.1 GB, and gave r20's
+figures in every stage report, in sign-off and in the project checks. The
+figures below are therefore those of both runs.
+
+Run r20 (`runs/r20_memory_walls.rst`) is `make THREADS=14 signoff` in a
+fresh clone of commit e350092, with an empty HOME. It carries
 the RTL repairs of commit 4afa68f (listed below), the PLL enable views and
 constraints of commit ec6b680, the trunk rows, the clock multiplexer beside
 the trunk and the region rules of commit 01557b7, the centred shift balance,
@@ -37,8 +45,10 @@ run --record` 5,127 s. Sign-off passed 27 checks, none failed: slack 42 of
 42 (func setup +6.4 ps SS, hold +5.4 ps FF), electrical 13 of 13, IR VDD
 1.85% and VSS 1.81%, drc, lvs and routing. Its project checks pass scan,
 reset, layout (the 0.160 um M6 trunk among it) and clock skew in both modes at every
-corner, and fail func and shift insertion at SS. The commits after e350092
-change comments, documents and records only.
+corner, and fail func and shift insertion at SS. After e350092 the flow's
+stages and the RTL are unchanged: commit fa31a17 changes the memory guard,
+commit bf5cbe4 adds the bench runs with two rotation units (below), and the
+other commits change comments, documents and records.
 
 | Figure at SS unless named | Limit | r18 | r19 (layout only) | r20 |
 |---|---|---|---|---|
@@ -85,13 +95,14 @@ that fails on the earlier RTL:
 Figures are from run r20 (`runs/r20_memory_walls.rst`): `make THREADS=14
 signoff` in a fresh clone of commit e350092, with its whole `signoff run
 --record`, and beside them from run r18 (`runs/r18_port_repairs.rst`, a
-fresh clone of commit ec6b680 on the same RTL). The State column is that of
-r20. Setup is at SS (0.63 V, 100 C), hold at FF, with the SDC's 5% derates
+fresh clone of commit ec6b680 on the same RTL). Run r21 (commit fa31a17)
+gave every r20 figure again. The State column is that of r20 and r21. Setup is at SS (0.63 V, 100 C), hold at FF, with the SDC's 5% derates
 and 40 ps setup and 10 ps hold uncertainty. The die is 367.200 x 263.520 um.
 
 | Target | Limit | r18 | r20 | State |
 |---|---|---|---|---|
 | Testbench, coverage, mutants (`signoff`) | all pass; 90%; 26 of 30 and 14 of 20 | pass; mutants 29 of 30 and 20 of 20 | bench 15 of 15, coverage 3 of 3, mutants 2 of 2 items pass | closed |
+| Bench runs with two rotation units (`make rotation-units`) | every run BENCH PASS; RB within 320 cycles | not run | 10 of 10 runs pass, rb_cycles 277 (commit bf5cbe4, RTL of commit 4afa68f; `runs/r21_no_swap.rst`, section 3) | closed |
 | Cell count | 146,400 planned (limit 150,000) | 148,984 synthesized, 29,941 flops; 183,890 routed | 148,984 synthesized (`runs/signoff.csv`), 29,941 scan flops: every RTL register kept (specification, section 9); 182,945 routed | closed, 1.8% over the plan |
 | RTL match, equivalence, gate simulation, crossings, structure (`signoff`) | pass | pass; 675 of 94,494 points of rtl rest on 20,000 random cycles | pass | closed |
 | Setup and hold, func and shift, SS TT FF (`signoff` slack) | 0 | 42 of 42; func setup +14.0 ps SS; func hold +5.8 ps FF; TNS 0 | 42 of 42; setup +6.4 ps, hold +5.4 ps (`runs/signoff.csv`); flow's shift setup +4,758.1 ps SS, shift hold +5.4 ps FF; TNS 0 | closed |
@@ -109,7 +120,7 @@ and 40 ps setup and 10 ps hold uncertainty. The die is 367.200 x 263.520 um.
 | Utilization | 52% at RTL freeze (`check-floorplan` holds 0.52 +- 0.025 at global placement) | 54.3% at global placement; 57.1% routed | 57.0% routed | closed |
 | SLVT share | at most 32% | 2.5% | 2.6% | closed |
 | Reserved M7 tracks, PLL keep-out | empty | empty | empty: 1,913 of 5,738 M7 tracks blocked, 0 shapes on them; 0 instances in the keep-out | closed |
-| Hand-off views (`make views`, `make check-views`) | built and checked | built in r18's clone (324 s); check-views passes (426 pins, 1,913 open tracks; 576 slacks a corner within 2.0 ps) | built in r20's clone (about 5 min); check-views passes (426 pins, 1,913 open tracks; 576 slacks a corner within 2.0 ps) | closed |
+| Hand-off views (`make views`, `make check-views`) | built and checked | built in r18's clone (324 s); check-views passes (426 pins, 1,913 open tracks; 576 slacks a corner within 2.0 ps) | built in r20's clone (about 5 min) and in r21's (with check-views, 571 s); check-views passes in both (426 pins, 1,913 open tracks; 576 slacks a corner within 2.0 ps) | closed |
 
 Open, with the cause of each in `signoff/pending` and the run record:
 - Clock insertion at SS: 355.0 ps in func and 374.8 ps in shift in r20, at
@@ -190,7 +201,7 @@ The test command, which CI runs, is:
 | `make rotation-units` | the bench's runs on the RTL with two rotation units (`doc/verification.rst`, section 7) |
 
 `THREADS` sets the cores of every stage (default 4); the router's results
-depend on it, and runs r14 to r20 used 14. `.ci/run` installs the Debian packages it
+depend on it, and runs r14 to r21 used 14. `.ci/run` installs the Debian packages it
 uses and runs the model check, the bench's runs with two rotation units, the
 test command (beside synthesis and placement), the RTL view of the reset check, `make place`, `make
 check-floorplan` and `make early`.
