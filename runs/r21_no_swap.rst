@@ -16,9 +16,10 @@ with an empty HOME, started at 14:34 UTC on 2026-12-29 and ended at 17:59
 (``MemTotal``) and no swap. Commit fa31a17 changes only the memory that the
 Makefile asks for before detailed routing and the ECO (``ROUTE_MEMORY_GB``,
 32 GB where it was 64), so the flow's stages are those of run r20 (commit
-e350092). With 64 GB the same machine stops at the guard, before detailed
-routing (``route: this stage needs 64 GB of memory and swap, the machine
-has 47 GB``); with 32 GB the guard passed and every stage ran. Stage times,
+e350092). The guard's awk line, run by hand on this machine's
+``/proc/meminfo`` with 64, printed ``route: this stage needs 64 GB of memory
+and swap, the machine has 47 GB`` and exited 1; with 32 it exited 0. In the
+run the guard passed and every stage ran. Stage times,
 fourteen threads:
 
 ============== ======== ============
@@ -102,6 +103,33 @@ workload first at rank record 0: lambda_1 expected 551bd1d9 x 2^0, got
 4 Local CI
 ==========
 
-``.ci/run`` in a fresh clone of commit bf5cbe4, with an empty HOME and only
-PATH, FLOW_HOME and PYTHON_EXE set, passed in 830 s, beside run r21's
-placement and clock stages; its two-unit step passed all ten runs.
+``.ci/run`` in a fresh clone, with an empty HOME and only PATH, FLOW_HOME and
+PYTHON_EXE set:
+
+======= ======== ===== ==================================================
+Commit  Time (s) Exit  Note
+======= ======== ===== ==================================================
+bf5cbe4 830      0     beside run r21's placement and clock stages; the
+                       two-unit step passed all ten runs
+569bf7b 824      0     after run r21; the two-unit step passed all ten
+                       runs
+======= ======== ===== ==================================================
+
+5 Other runs of this record's session
+=====================================
+
+============================================ ==========================================
+Run                                          Result and use
+============================================ ==========================================
+``signoff run --only bench`` with its own    bench 15 of 15 in 18 s, rb_cycles 553 with
+folder, commit fa31a17                       one unit; its Verilator command line gave
+                                             the flags of ``tb/rotation_units.py``
+``tb/rotation_units.py --units 2``, first    all ten runs failed on Verilator's report
+form                                         after BENCH PASS, read as the last line;
+                                             the script now skips that report
+``signoff run --only faults``, twice, with   the fault's item passed in 39 s and, after
+its own folder, on bf5cbe4's tree            the script's log line changed, in 41 s
+``signoff run --only lock,goals`` with its   lock passed after the pending row changed;
+own folder, before commit 569bf7b            goals failed, since a run of those groups
+                                             measures none of the goals' figures
+============================================ ==========================================
