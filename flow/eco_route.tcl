@@ -8,8 +8,15 @@
 # router reads the database alone, as in route.tcl: in the repair
 # session, with both corners' libraries and parasitics loaded, it
 # reached 60 GB and stalled on swap.
+# ECO_STEP names the step: 8_eco_clock (the clock ECO's splits,
+# eco_clock.tcl) or 8_eco (the shift-mode and timing ECO); the step
+# reads its placed database and writes its routed one.
 source $::env(FLOW_DIR)/common.tcl
-load_stage $::env(BUILD_DIR)/8_eco_placed.odb
+set step $::env(ECO_STEP)
+if {$step ni {8_eco_clock 8_eco}} {
+  error "eco_route: ECO_STEP is '$step', 8_eco_clock or 8_eco required"
+}
+load_stage $::env(BUILD_DIR)/${step}_placed.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -114,10 +121,10 @@ if {$::env(ECO_ROUTE) == "all"} {
 }
 
 detailed_route \
-  -output_drc $::env(REPORT_DIR)/8_eco_drc.rpt \
+  -output_drc $::env(REPORT_DIR)/${step}_drc.rpt \
   -droute_end_iter $::env(DRT_END_ITERATION) \
   -drc_report_iter_step 8 \
   -verbose 1
 check_antennas
 
-write_db $::env(BUILD_DIR)/8_eco.odb
+write_db $::env(BUILD_DIR)/${step}.odb

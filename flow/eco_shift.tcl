@@ -61,7 +61,7 @@ proc remove_test_clock_delay {apb_mux} {
   return [llength $chain]
 }
 
-load_stage_corners $::env(BUILD_DIR)/8_route.odb
+load_stage_corners $::env(BUILD_DIR)/8_eco_clock.odb
 set_kit_rc
 set_dont_use $::env(DONT_USE)
 set ::clock_tree_built 1

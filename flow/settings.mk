@@ -211,6 +211,17 @@ NEIGHBOUR_SPAN     = 1.0
 # ECO routing: all (every signal net again along its guides) or changed
 # (the changed nets and their neighbours beside the old wires)
 ECO_ROUTE          = all
+# The clock ECO on the routed database (eco_clock.tcl): registers
+# clocked later than CLOCK_ECO_TARGET_PS at SS from the PLL pin get
+# their last-level buffer's net split where the leaf driver's input
+# comes more than CLOCK_ECO_NET_PS after the buffer's output, or else
+# their leaf driver's net where the register comes more than
+# CLOCK_ECO_LEAF_PS after the leaf driver's output. The target lies 6
+# ps under the 350 ps limit, since each split adds a load to the net
+# above it.
+CLOCK_ECO_TARGET_PS = 344
+CLOCK_ECO_NET_PS    = 8
+CLOCK_ECO_LEAF_PS   = 5
 
 # ------------------------------------------------------------------
 # Routing
