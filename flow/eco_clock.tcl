@@ -1,6 +1,7 @@
 # ==================================================================
 # eco_clock.tcl
-# Last-level clock nets split on the routed, extracted database
+# Clock tree ECO on the routed, extracted database: the first-level
+# buffers toward the tap, and the slow last-level and leaf nets split
 # ==================================================================
 # The clock stage shapes the tree on estimated wires, which rank the
 # latest branches wrongly by several picoseconds. On the routed and
@@ -24,6 +25,8 @@
 # output. A clone of a clock gate keeps the gate's enable and test
 # enable, as the clock stage's clones do. Every leaf driver stays two
 # buffers below the same third-level buffer, so no branch gains a stage.
+# A net takes at most CLOCK_ECO_PARENT_LOADS clones as new loads; a
+# register whose split would add more is left as it is, and listed.
 #
 # The new cells are legalized with every other cell locked, the changed
 # nets get new guides, and eco_route.tcl then routes the whole block
@@ -117,6 +120,15 @@ say [format "eco_clock: %d register clock pins later than %.1f ps at SS, latest 
 set split_buffers [dict create]
 set split_leaves  [dict create]
 set left {}
+# Clones added to each net above a split, at most CLOCK_ECO_PARENT_LOADS
+set parent_loads $::env(CLOCK_ECO_PARENT_LOADS)
+set added_loads [dict create]
+proc added {net} {
+  if {[dict exists $::added_loads $net]} {
+    return [dict get $::added_loads $net]
+  }
+  return 0
+}
 foreach entry $late_pins {
   lassign $entry arrival pin
   set iterm [sta::sta_to_db_pin $pin]
@@ -138,10 +150,14 @@ foreach entry $late_pins {
   if {[dict exists $split_buffers [$buffer getName]] || [dict exists $split_leaves [$leaf getName]]} {
     continue
   }
-  if {$net_delay > $net_ps && [llength [[$buffer_iterm getNet] getITerms]] > 3} {
+  set above [[[clock_input $buffer] getNet] getName]
+  set below [[$leaf_in getNet] getName]
+  if {$net_delay > $net_ps && [llength [[$buffer_iterm getNet] getITerms]] > 3 && [added $above] < $parent_loads} {
     dict set split_buffers [$buffer getName] [format "%.1f ps at %s, its net %.1f ps" $arrival [get_full_name $pin] $net_delay]
-  } elseif {$leaf_delay > $leaf_ps && [llength [[$leaf_iterm getNet] getITerms]] > 3} {
+    dict incr added_loads $above
+  } elseif {$leaf_delay > $leaf_ps && [llength [[$leaf_iterm getNet] getITerms]] > 3 && [added $below] < $parent_loads} {
     dict set split_leaves [$leaf getName] [format "%.1f ps at %s, its net %.1f ps" $arrival [get_full_name $pin] $leaf_delay]
+    dict incr added_loads $below
   } else {
     lappend left [get_full_name $pin]
   }
@@ -231,8 +247,89 @@ proc split_driver {inst} {
   return [list $clone [llength $kept] [llength $moved]]
 }
 
+# ------------------------------------------------------------------
+# First-level buffers toward the tap
+# ------------------------------------------------------------------
+# The clock stage puts each first-level buffer at the centre of its
+# half's leaf drivers, and the trunk's fixed end lies 24 um west of the
+# middle of the two: on r21's routed layout the tap net reached
+# clk_core_1 15.6 ps after the last trunk stage's output and clk_core_0
+# 9.3 ps after it (106 against 65 um). Each first-level buffer moves
+# CLOCK_ECO_TOP_SHARE of the way from its place toward the last trunk
+# stage, onto the column midway between the nearest VDD and VSS M9
+# straps, where the clock stage puts its tree buffers for the supply
+# drop. On r21's database the placement estimate put the latest register
+# 9.2 ps earlier with a third of the way, 6.8 ps with a half, and 2.2 ps
+# with clk_core_1 alone moved by 30 um (runs/r22_clock_eco.rst, section 2).
+# The straps are found by the rule of the clock stage's m9_straps
+# (cts.tcl), written again here: moving it to a shared file would change
+# cts.tcl, whose content stamp would then build a new clock tree.
+proc strap_columns {} {
+  set width [expr {round($::env(STRAP_WIDTH) * $::dbu)}]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$::block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] == "M9" && [$box getDX] == $width} {
+          lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] $net_name]
+        }
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 -unique $straps]
+  set columns {}
+  foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+    if {[lindex $left 1] != [lindex $right 1]} {
+      lappend columns [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
+    }
+  }
+  if {[llength $columns] == 0} {
+    error "eco_clock: no column between a VDD and a VSS M9 strap"
+  }
+  return $columns
+}
+
+proc move_top_buffers {share} {
+  set tap_net [$::block findNet core_clk_tap]
+  if {$tap_net == "NULL"} {
+    error "eco_clock: no net core_clk_tap"
+  }
+  set tap_driver [net_driver $tap_net]
+  lassign [$tap_driver getAvgXY] found tap_x tap_y
+  set columns [strap_columns]
+  set moved 0
+  foreach iterm [$tap_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set to_x [expr {$x + $share * ($tap_x - $x)}]
+    set to_y [expr {$y + $share * ($tap_y - $y)}]
+    set column [lindex $columns 0]
+    foreach candidate $columns {
+      if {abs($candidate - $to_x) < abs($column - $to_x)} {
+        set column $candidate
+      }
+    }
+    set half [expr {[[$inst getMaster] getWidth] / 2}]
+    lassign [nearest_row_point [expr {$column - $half}] [expr {round($to_y)}]] ux uy
+    $inst setLocation [expr {round($ux * $::dbu)}] [expr {round($uy * $::dbu)}]
+    say [format "eco_clock: first-level buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, toward the tap driver at (%.1f, %.1f) um" \
+      [$inst getName] [expr {$x / $::dbu}] [expr {$y / $::dbu}] [expr {$ux + $half / double($::dbu)}] $uy \
+      [expr {$tap_x / double($::dbu)}] [expr {$tap_y / double($::dbu)}]]
+    incr moved
+  }
+  if {$moved != 2} {
+    error "eco_clock: core_clk_tap drives $moved first-level buffers, 2 expected"
+  }
+}
+
 set before [cell_snapshot]
 global_route -start_incremental
+move_top_buffers $::env(CLOCK_ECO_TOP_SHARE)
 set changed_nets {}
 dict for {name reason} $split_buffers {
   set inst [$block findInst $name]

@@ -211,17 +211,23 @@ NEIGHBOUR_SPAN     = 1.0
 # ECO routing: all (every signal net again along its guides) or changed
 # (the changed nets and their neighbours beside the old wires)
 ECO_ROUTE          = all
-# The clock ECO on the routed database (eco_clock.tcl): registers
-# clocked later than CLOCK_ECO_TARGET_PS at SS from the PLL pin get
-# their last-level buffer's net split where the leaf driver's input
-# comes more than CLOCK_ECO_NET_PS after the buffer's output, or else
-# their leaf driver's net where the register comes more than
-# CLOCK_ECO_LEAF_PS after the leaf driver's output. The target lies 6
-# ps under the 350 ps limit, since each split adds a load to the net
-# above it.
-CLOCK_ECO_TARGET_PS = 344
-CLOCK_ECO_NET_PS    = 8
-CLOCK_ECO_LEAF_PS   = 5
+# The clock ECO on the routed database (eco_clock.tcl): each
+# first-level buffer moves CLOCK_ECO_TOP_SHARE of the way toward the
+# trunk's last stage. Registers clocked later than CLOCK_ECO_TARGET_PS
+# at SS from the PLL pin get their last-level buffer's net split where
+# the leaf driver's input comes more than CLOCK_ECO_NET_PS after the
+# buffer's output, or else their leaf driver's net where the register
+# comes more than CLOCK_ECO_LEAF_PS after the leaf driver's output, with
+# at most CLOCK_ECO_PARENT_LOADS clones added to any one net: each
+# clone is a load on the net above it, and with no such bound the
+# placement estimate on r21's database put the registers under nets
+# that took three clones up to 7.6 ps later (runs/r22_clock_eco.rst,
+# section 2).
+CLOCK_ECO_TOP_SHARE    = 0.33
+CLOCK_ECO_TARGET_PS    = 346
+CLOCK_ECO_NET_PS       = 8
+CLOCK_ECO_LEAF_PS      = 5
+CLOCK_ECO_PARENT_LOADS = 1
 
 # ------------------------------------------------------------------
 # Routing
