@@ -95,10 +95,11 @@ of writing, and section 2 gives the runs.
 ===== ======== ==================================== ====================================== ============================== ==========
 ID    Severity Failing case                         Fix                                    Covered by                     Status
 ===== ======== ==================================== ====================================== ============================== ==========
-DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  355 ps (r20)
-               reads 411 ps at SS against a budget  the tap net's 167 um and slew get a    routed, extracted layout
-               of 335 ps; even all-M6 wiring reads  row of their own; M7 at 12.5 ohm/um,
-               about 356 ps                         not half of M5
+DR-14 high     Insertion: the clock-stage estimate  Trunk and upper levels on M6 and M7;   ``check-clocks`` at SS on the  func 348.0
+               reads 411 ps at SS against a budget  the tap net's 167 um and slew get a    routed, extracted layout       ps passes;
+               of 335 ps; even all-M6 wiring reads  row of their own; M7 at 12.5 ohm/um,                                  shift 368.5
+               about 356 ps                         not half of M5; clock ECO on the                                      ps open
+                                                    routed database (r22)                                                 (r22)
 DR-15 high     A 0.160 um M6 trunk cannot pass the  Trunk stages at fixed points on VDD    ``check-layout`` trunk item    passes
                grid's stack pads: 0.238 um between  rails; along each M6 run the grid      (M6 width 0.160 um); ``make    (r20)
                the nets' bars, 0.304 um needed      moves the rail's stack middles half    ir``
@@ -146,6 +147,17 @@ any of them), and the M9, M8 and via spacings against the kit's rules.
 
 2 Status of the covering runs
 =============================
+
+Run r22 (``runs/r22_clock_eco.rst``) is ``make signoff`` in a fresh clone
+of commit 47e3316, whose clock ECO on the routed database moves the two
+first-level buffers toward the trunk's end and splits 12 last-level and 12
+leaf-driver nets; the stages up to detailed routing are run r21's, kept by
+their content stamps. Its whole sign-off run fails ``routing`` alone (one M4 marker between VDD and a signal net after the ECO's routing) and passes the other 27 checks (IR VDD 1.85% at a channel-store memory, DR-20; VSS 1.82% at clk_core_1_0_2_0, DR-13).
+``check-clocks`` reads func insertion 348.0 ps at SS, 285.0 ps at TT and
+254.6 ps at FF (DR-14 passes in func), shift insertion 368.5 ps at SS (DR-14
+stays open in shift, under the 395.5 ps stated for r17), func skew 57.3,
+50.9 and 48.9 ps (DR-16 passes), and shift skew 57.3, 50.9 and
+60.4 ps at SS, TT and FF (DR-18 passes). The r20 status follows.
 
 Run r20 (``runs/r20_memory_walls.rst``) is ``make signoff`` in a fresh clone
 of commit e350092, which cuts the tree's regions at a memory that stands

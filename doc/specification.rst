@@ -364,6 +364,20 @@ drivers than an even split gives (21 of 2,604 over 128 regions) is halved
 as well (section 3 there). Every leaf driver stays four buffers below the
 tap.
 
+The routed database then takes a clock ECO (``flow/eco_clock.tcl``), timed on
+the extracted wires at SS, before the shift-mode and timing ECO steps. The two
+first-level buffers move a third of the way from their halves' centres toward
+the trunk's last stage, onto the column midway between a VDD and a VSS M9
+strap: the trunk ends about 24 um west of the middle of the two centres, so
+the tap net reached the eastern buffer 6.3 ps after the western one in run r21.
+Under each register later than 346 ps from the PLL pin, the last-level
+buffer's net is split when the leaf driver's input comes more than 8 ps after
+the buffer's output, or else the leaf driver's net when the register comes more
+than 5 ps after the leaf driver's output: a clone of the driver, on the same
+net above, takes the far half of the loads, and no net above takes more than
+one clone. No branch gains a stage. The block is then routed again whole along
+its guides (runs/r22_clock_eco.rst).
+
 The trunk's stages stand at fixed points (``TRUNK_POINTS``), each on a row
 whose lower rail is VDD, on the line from beside the clock multiplexer to the
 registers' centroid of runs r14 to r17. The clock stage sets the
@@ -744,6 +758,13 @@ The project's checks pass the trunk and fail clock insertion at SS (374.9 ps)
 and shift skew at SS (92.2 ps) (runs/r18_port_repairs.rst). Synthesis gives
 148,984 cells and 29,941 flops, 1.8% over the plan, and the routed block has
 183,890 cells at 57.1% utilization, 2.5% of them SLVT.
+
+Run r22, ``make THREADS=14 signoff`` in a fresh clone of commit 47e3316 (the
+clock ECO of section 6.1 on r21's routed database, whose earlier stages make
+kept by their content stamps), ended SIGNOFF FAIL on one M4 routing marker, with func setup +5.2 ps at
+SS and hold +5.9 ps at FF in the flow's final report. Its func insertion at
+SS is 348.0 ps, skew 57.3 ps; shift insertion at SS is 368.5 ps, open
+(runs/r22_clock_eco.rst). It has 183,386 cells, 2.6% of them SLVT.
 
 The RTL was frozen at commit c68834b, and the die outline of section 5.1 was
 set from it. Commit 4afa68f changes it to repair five defects found at the

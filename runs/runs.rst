@@ -86,6 +86,8 @@ r20   e350092 final        +6.4      0          +5.4       n/a      0        28,
 r21   fa31a17 clock tree   +0.5      0          -4.9       n/a      n/a      27,845     r21_no_swap.rst
 r21   fa31a17 global route -0.3      -0.000     -13.5      0        n/a      27,887     r21_no_swap.rst
 r21   fa31a17 final        +6.4      0          +5.4       n/a      0        28,113     r21_no_swap.rst
+r22   47e3316 clock ECO    -3.3      -0.005     -9.7       n/a      0        28,144     r22_clock_eco.rst
+r22   47e3316 final        +5.2      0          +5.9       n/a      0        28,151     r22_clock_eco.rst
 ===== ======= ============ ========= ========== ========== ======== ======== ========== ========================
 
 Area is the synthesized standard-cell area up to r03 and the placed cell area
@@ -104,7 +106,7 @@ and its DRC column is sign-off's DRC (no marker in a rule that stock blocks
 keep). r09 is the rebuild from synthesis on the redesigned tree and grid; its
 final row gives the flow's own extracted timing of the routed database, with
 the hold of the lockup latches' scan paths left out (its record, section 6),
-and its DRC column the router's markers. r10's final row gives sign-off's setup and the flow's extracted hold with the lockup latches' paths left out, its DRC column the router's markers (sign-off's drc passed); its clock tree and global route rows carry the flow's extra 30 ps of hold uncertainty at the memories. r10's ECO route row is the timing ECO on a copy of the routed database, routed again whole, with the final stage's extracted timing; sign-off's slack check passed on it. r11's rows give the flow's own figures (the global route row with the extra hold uncertainty at the memories); its ECO route row is the final report of the ECO database routed again whole, and its final row that of the threshold swap after it, which changes no wire; its sign-off is in its record, section 8. r12 is the flow of commit 18577b2 on r11's placement, taken to global routing only; its rows are in r11's record, section 9. Its clock stage was started again on the flow of commit f2a11b2 and stopped after two minutes for r13. r13 is the release run, ``make signoff`` in a fresh clone of commit e155f94 from synthesis on fourteen threads; its clock tree and global route rows carry the flow's extra hold uncertainty at the memories, its final row is the final stage's extracted timing after the threshold swap, and its sign-off is in its record. r14 is the release run of release 1.0, ``make signoff`` in a fresh clone of commit 070a1ac, with the same kinds of rows as r13; its record's section 8 gives commit 603bd4e's ECO stages on a copy of r14's routed database (shift skew 76.3, 60.2 and 59.2 ps at SS, TT and FF, not signed off), and section 9 the ``make ir`` and clock-stage trials of that session. r15 is ``make signoff`` in a fresh clone of commit 459903b, which adds commit 603bd4e's shift chain to release 1.0's flow, with the same kinds of rows as r14; its record's section 6 gives ten tree shapes tried at the clock stage on r14's placement, section 3 the OpenSTA sessions that found the cause of its shift hold miss, and section 8 the ECO shift step of commit 1b07767 on a copy of its routed database (not routed again, not signed off). r16 is ``make signoff`` in a fresh clone of commit 9db2c5d, r15's flow with that shift step, with the same kinds of rows as r15; it ended SIGNOFF PASS. Its f26dd9f rows are the flow with the tree's halved last-level regions, run from a copy of r16's placement on four threads to global routing, and then routed without the ECO stages (its record, section 6). r17 is ``make signoff`` in a fresh clone of commit 83d0d13, r16's flow with those halved regions, with the same kinds of rows as r16; it ended SIGNOFF FAIL on electrical alone (one net's slew at FF). Its 38f70a7 row is the flow with the trunk rows, run from a copy of r17's floorplan on four threads to global routing (its record, section 7); its 75f2c88 row is that build with the lower tree levels on M6 and M7, routed in detail on five threads with no router marker and not timed by the flow, whose check-clocks read func insertion 353.4 ps at SS and whose check-layout passed the 0.160 um trunk (its record, section 8; 601e26a took the lower-level routing out again). r18's 1af3f3f row is the constraint trial of its record, section 9, placed on four threads with the PLL enable constraints that became commit ec6b680. r18 is ``make signoff`` in a fresh clone of commit ec6b680, with the RTL repairs of commit 4afa68f, the PLL enable views of ec6b680, the trunk rows and the ECO's slew split, with the same kinds of rows as r17 (its global route row carries the flow's extra hold uncertainty at the memories); it ended SIGNOFF PASS, and its project checks failed clock insertion at SS and shift skew at SS. r19's first two rows are the routed trial of its record, section 4: the clock stage of commit 01557b7 on copies of r18's placed databases, to detailed routing (its detail route row gives no timing; check-clocks read 361.4 ps of func insertion at SS on it). The other r19 rows are ``make signoff`` in a fresh clone of commit 01557b7, which stopped in the ECO stage; its final row is the ECO to final stages run by hand at commit f709569 on that clone's routed database (the flow's own extracted timing), and its sign-off was not run whole (its record, sections 1 and 6). r20 is ``make signoff`` in a fresh clone of commit e350092, which cuts the tree's regions at the memories, with the same kinds of rows as r18 (its final row gives sign-off's setup and hold, which equal the flow's); it ended SIGNOFF PASS, and its project checks failed clock insertion at SS alone. Three routed trials on r19's and r20's placed databases, from the clock stage to detailed routing without the ECO stages, are in its record, sections 3 and 5, with check-clocks' func insertion at SS: the memory cuts alone (358.5 ps), r19's tree with its third-level nets on M6 and M7 (351.7 ps) and commit e350092's tree with them (358.6 ps); they have no rows. r21 is ``make signoff`` in a fresh clone of commit fa31a17, which asks for 32 GB of memory and swap before detailed routing where r20's flow asked for 64, on a machine with 47 GB of memory and no swap; its rows and sign-off figures equal r20's, it ended SIGNOFF PASS, and its project checks failed clock insertion at SS alone. After r05, three clock
+and its DRC column the router's markers. r10's final row gives sign-off's setup and the flow's extracted hold with the lockup latches' paths left out, its DRC column the router's markers (sign-off's drc passed); its clock tree and global route rows carry the flow's extra 30 ps of hold uncertainty at the memories. r10's ECO route row is the timing ECO on a copy of the routed database, routed again whole, with the final stage's extracted timing; sign-off's slack check passed on it. r11's rows give the flow's own figures (the global route row with the extra hold uncertainty at the memories); its ECO route row is the final report of the ECO database routed again whole, and its final row that of the threshold swap after it, which changes no wire; its sign-off is in its record, section 8. r12 is the flow of commit 18577b2 on r11's placement, taken to global routing only; its rows are in r11's record, section 9. Its clock stage was started again on the flow of commit f2a11b2 and stopped after two minutes for r13. r13 is the release run, ``make signoff`` in a fresh clone of commit e155f94 from synthesis on fourteen threads; its clock tree and global route rows carry the flow's extra hold uncertainty at the memories, its final row is the final stage's extracted timing after the threshold swap, and its sign-off is in its record. r14 is the release run of release 1.0, ``make signoff`` in a fresh clone of commit 070a1ac, with the same kinds of rows as r13; its record's section 8 gives commit 603bd4e's ECO stages on a copy of r14's routed database (shift skew 76.3, 60.2 and 59.2 ps at SS, TT and FF, not signed off), and section 9 the ``make ir`` and clock-stage trials of that session. r15 is ``make signoff`` in a fresh clone of commit 459903b, which adds commit 603bd4e's shift chain to release 1.0's flow, with the same kinds of rows as r14; its record's section 6 gives ten tree shapes tried at the clock stage on r14's placement, section 3 the OpenSTA sessions that found the cause of its shift hold miss, and section 8 the ECO shift step of commit 1b07767 on a copy of its routed database (not routed again, not signed off). r16 is ``make signoff`` in a fresh clone of commit 9db2c5d, r15's flow with that shift step, with the same kinds of rows as r15; it ended SIGNOFF PASS. Its f26dd9f rows are the flow with the tree's halved last-level regions, run from a copy of r16's placement on four threads to global routing, and then routed without the ECO stages (its record, section 6). r17 is ``make signoff`` in a fresh clone of commit 83d0d13, r16's flow with those halved regions, with the same kinds of rows as r16; it ended SIGNOFF FAIL on electrical alone (one net's slew at FF). Its 38f70a7 row is the flow with the trunk rows, run from a copy of r17's floorplan on four threads to global routing (its record, section 7); its 75f2c88 row is that build with the lower tree levels on M6 and M7, routed in detail on five threads with no router marker and not timed by the flow, whose check-clocks read func insertion 353.4 ps at SS and whose check-layout passed the 0.160 um trunk (its record, section 8; 601e26a took the lower-level routing out again). r18's 1af3f3f row is the constraint trial of its record, section 9, placed on four threads with the PLL enable constraints that became commit ec6b680. r18 is ``make signoff`` in a fresh clone of commit ec6b680, with the RTL repairs of commit 4afa68f, the PLL enable views of ec6b680, the trunk rows and the ECO's slew split, with the same kinds of rows as r17 (its global route row carries the flow's extra hold uncertainty at the memories); it ended SIGNOFF PASS, and its project checks failed clock insertion at SS and shift skew at SS. r19's first two rows are the routed trial of its record, section 4: the clock stage of commit 01557b7 on copies of r18's placed databases, to detailed routing (its detail route row gives no timing; check-clocks read 361.4 ps of func insertion at SS on it). The other r19 rows are ``make signoff`` in a fresh clone of commit 01557b7, which stopped in the ECO stage; its final row is the ECO to final stages run by hand at commit f709569 on that clone's routed database (the flow's own extracted timing), and its sign-off was not run whole (its record, sections 1 and 6). r20 is ``make signoff`` in a fresh clone of commit e350092, which cuts the tree's regions at the memories, with the same kinds of rows as r18 (its final row gives sign-off's setup and hold, which equal the flow's); it ended SIGNOFF PASS, and its project checks failed clock insertion at SS alone. Three routed trials on r19's and r20's placed databases, from the clock stage to detailed routing without the ECO stages, are in its record, sections 3 and 5, with check-clocks' func insertion at SS: the memory cuts alone (358.5 ps), r19's tree with its third-level nets on M6 and M7 (351.7 ps) and commit e350092's tree with them (358.6 ps); they have no rows. r21 is ``make signoff`` in a fresh clone of commit fa31a17, which asks for 32 GB of memory and swap before detailed routing where r20's flow asked for 64, on a machine with 47 GB of memory and no swap; its rows and sign-off figures equal r20's, it ended SIGNOFF PASS, and its project checks failed clock insertion at SS alone. r22 is ``make signoff`` in a fresh clone of commit 47e3316, which adds the clock ECO on the routed database, with ``build/flow`` copied from r21's: make kept r21's stages up to detailed routing, whose content stamps were unchanged, so r22 has no clock tree or global route rows; its clock ECO row gives the flow's figures at the start of the timing ECO, after the clock ECO's routing, and its final row the final stage's. It ended SIGNOFF FAIL on routing alone (one M4 marker after the ECO's routing), and its project checks failed clock insertion at SS in shift mode alone (func passes at 348.0 ps). After r05, three clock
 trees were built on its placed database and measured before repair (section 3
 of its record); the last, the clock stage of commit 9300a37, reads 562.0 ps of
 insertion and 92.8 ps of skew at SS against 613.7 ps and 126.9 ps in r05. r01 stopped at scan stitching
