@@ -166,6 +166,11 @@ memories, func         337.1 ps  276.6 ps  246.6 ps  340.5 ps  350 ps
 memories, shift        357.5 ps  289.3 ps  255.6 ps  360.3 ps  350 ps
 ====================== ========= ========= ========= ========= =========
 
+``make signoff`` then ran the same four checks itself after the sign-off run
+and gave the same results in every mode and corner (scan, reset and layout
+pass; check-clocks fails shift insertion and shift memories at SS alone);
+it exited with status 2 at 01:47 UTC on 2026-12-30.
+
 The latest register at SS is ``u_detector.g_cand[0].acc_b[23]_reg`` in both
 modes (348.0 ps in func, 368.5 ps in shift); the earliest is
 ``u_trs.u_cordic.angle[12]_reg`` (290.8 ps in func). The latest register
